@@ -14,6 +14,7 @@ CONFIG  := signoff/$(DESIGN).toml
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/noise.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC  := constraints/$(DESIGN)_func.sdc
@@ -22,7 +23,7 @@ FUNC_SDC  := constraints/$(DESIGN)_func.sdc
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 export NUM_CORES   := $(THREADS)
 
-.PHONY: ci all synth floorplan floorplan-def pdn place signoff-base clock-tree correlation cts route eco final views signoff bench early trial \
+.PHONY: signoff-1.0 ci all synth floorplan floorplan-def pdn place signoff-base clock-tree correlation cts route eco final views signoff bench early trial \
         check-tools model-test check-floorplan check-floorplan-bad picture readme-picture power-sources layout-checks clean FORCE
 
 all: final views
@@ -214,6 +215,7 @@ $(FINAL_GDS): $(STAMPS)/gds.sha256
 include views.mk
 include holdcells.mk
 include tests/formal/formal.mk
+include eco/metal_eco.mk
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -240,7 +242,7 @@ layout-checks: $(FINAL_DB)
 # ---------------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS := check-tools model-test bench formal final early check-floorplan check-floorplan-bad layout-checks \
+CI_STEPS := check-tools model-test bench formal final metal-eco early check-floorplan check-floorplan-bad layout-checks \
             equiv equiv-layout
 
 ci:
@@ -271,13 +273,21 @@ power-sources: $(FINAL_DB)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Both revisions from the same checkout: the base, then the final revision
-# in the base's frozen floorplan. Each runs even when the other failed.
+# Release 1.1 of both revisions from the same checkout: each release 1.0
+# layout is rebuilt, rewired by the metal ECO and signed off. Each runs even
+# when the other failed.
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory metal-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory rfi-metal-eco-signoff || status=1; \
+	if [ $$status -eq 0 ]; then echo "both revisions signed off"; else echo "sign-off failed, see above"; fi; \
+	exit $$status
+
+# Release 1.0 of both revisions, as built and signed off before the ECO
+signoff-1.0:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory rfi-signoff || status=1; \
-	if [ $$status -eq 0 ]; then echo "both revisions signed off"; else echo "sign-off failed, see above"; fi; \
 	exit $$status
 
 signoff-base: final power-sources views

@@ -19,9 +19,12 @@ file mkdir $work_dir
 # Corners of the views
 set view_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 
+# A metal ECO release times shift and capture together in its own shift
+# constraints (VIEW_SHIFT_SDC)
+setting VIEW_SHIFT_SDC [file dirname $::env(SDC_FILE)]/${design}_shift.sdc
 set mode_sdc [dict create \
   func  [file dirname $::env(SDC_FILE)]/${design}_func.sdc \
-  shift [file dirname $::env(SDC_FILE)]/${design}_shift.sdc]
+  shift $::env(VIEW_SHIFT_SDC)]
 
 proc corner_libs {corner} {
   switch $corner {
@@ -45,8 +48,7 @@ proc read_kit_lefs {} {
 }
 
 # The SDC variables as sign-off sets them: the tree is built, and the
-# functional mode holds scan_en and test_mode by case analysis, as the shift
-# mode always does
+# functional mode holds scan_en and test_mode by case analysis
 proc set_mode_variables {} {
   set ::clock_tree_built 1
   set ::free_test_inputs 0
