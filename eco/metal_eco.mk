@@ -92,8 +92,9 @@ shift_timing_bad = if SHIFT_CORNER=slow SHIFT_LAYOUT=$(1)/final/$(DESIGN).def SH
 	else grep -h '^SHIFT' $(3)/shift_bad.log; echo "shift timing failed 30 ns of setup uncertainty, as it must"; fi
 
 # The floorplan check reads the grid DEF of the layout's own folder
+# and $(3) sets the utilization band
 metal_eco_floorplan = mkdir -p $(2)/3_pdn && cp $(1)/3_pdn/$(DESIGN).def $(2)/3_pdn/$(DESIGN).def && \
-	RESULTS_DIR=$(abspath $(2)) CHECK_STAGE=final $(call LAYOUT_COMMAND,$(2)/final/check_floorplan.log) \
+	$(3) RESULTS_DIR=$(abspath $(2)) CHECK_STAGE=final $(call LAYOUT_COMMAND,$(2)/final/check_floorplan.log) \
 	  scripts/check_floorplan.tcl
 
 METAL_ECO_CHECKS = $(MAKE) --no-print-directory CHECKS=$(2)/checks RESULTS_DIR=$(abspath $(2)) \
@@ -147,7 +148,7 @@ rfi-metal-eco-signoff: rfi-metal-eco rfi-metal-eco-views rfi-bench-files
 	  RTL_FILES="$(RFI_SOURCES)" check-reset check-reset-netlist check-scan check-clock-slew
 	python3 scripts/correlate_slack.py --flow $(METAL_ECO_RFI)/final --signoff build/signoff/$(DESIGN)_rfi_metal_eco/timing/func \
 	  --limit 0.030 | tee $(METAL_ECO_RFI)/final/correlation.txt
-	$(RFI_UTILIZATION) $(call metal_eco_floorplan,$(RFI_BUILD),$(METAL_ECO_RFI))
+	$(call metal_eco_floorplan,$(RFI_BUILD),$(METAL_ECO_RFI),$(RFI_UTILIZATION))
 	$(call shift_timing,$(METAL_ECO_RFI),build/signoff/$(DESIGN)_rfi_metal_eco/parasitics,$(METAL_ECO_RFI)/final)
 	$(MAKE) --no-print-directory RFI_FINAL_DEF=$(METAL_ECO_RFI)/final/$(DESIGN).def RFI_BUILD=$(METAL_ECO_RFI) rfi-frozen-bad
 	$(call metal_eco_noise,$(METAL_ECO_RFI),$(RFI_BUILD),before)
