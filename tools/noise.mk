@@ -2,7 +2,7 @@
 # noise.mk    Router's coupling estimate of a routed layout
 # ---------------------------------------------------------------------------
 
-.PHONY: noise-estimate
+.PHONY: noise-estimate noise-driver-probe
 
 # The router's design repair flags nets ahead of set and reset pins that
 # switching neighbours could move by more than it allows, and names the worst
@@ -34,3 +34,15 @@ noise-estimate:
 	done; \
 	grep -q '^flagged' $(NOISE_DIR)/noise.txt || echo "flagged 0" >> $(NOISE_DIR)/noise.txt; \
 	sed 's/^/noise estimate: /' $(NOISE_DIR)/noise.txt
+
+# The estimate again with the driver of NOISE_PROBE_NET swapped for
+# NOISE_PROBE_MASTER; the log holds the repair's lines before and after
+NOISE_PROBE_MASTER ?= sg13g2_buf_16
+
+noise-driver-probe:
+	@mkdir -p $(NOISE_DIR)
+	NOISE_LAYOUT=$(abspath $(NOISE_LAYOUT)) NOISE_SPEF_SLOW=$(abspath $(NOISE_SPEF_SLOW)) \
+	NOISE_SPEF_FAST=$(abspath $(NOISE_SPEF_FAST)) NOISE_PROBE_NET=$(NOISE_PROBE_NET) NOISE_PROBE_MASTER=$(NOISE_PROBE_MASTER) \
+	  $(call LAYOUT_COMMAND,$(NOISE_DIR)/probe.log) tools/noise_driver_probe.tcl > /dev/null 2>&1
+	@grep -q 'noise probe: done' $(NOISE_DIR)/probe.log || { echo "noise probe: ended early, see $(NOISE_DIR)/probe.log"; exit 1; }
+	@grep -h '$(NOISE_WARNING)\|noise probe' $(NOISE_DIR)/probe.log
