@@ -36,14 +36,19 @@ if {[info exists ::env(SHIFT_CORRUPT)] && $::env(SHIFT_CORRUPT) eq "uncertainty"
 # ---------------------------------------------------------------------------
 
 set scan_enable [get_ports scan_en]
-# Path ends are read at once, since a later search frees them
+# Path ends are read at once, since a later search frees them. The search
+# gives the worst end of each clock group.
 proc worst_from {port delay} {
   set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
     puts "SHIFT $::corner FAIL: no timed path from [get_full_name $port]"
     exit 1
   }
-  return [get_property [lindex $ends 0] slack]
+  set worst 1e9
+  foreach path_end $ends {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
 }
 set scan_max [worst_from $scan_enable max]
 set scan_min [worst_from $scan_enable min]
