@@ -262,14 +262,21 @@ def main():
         print("")
         print("%s  driver %s  rule %s" % (name, drivers[name], net["rule"] or "default"))
         print("  length %.0f um: %s" % (length, layers))
-        print("  capacitance %.1f fF, coupling %.1f fF to %d nets, charge %.2f%s" % (
+        print("  capacitance %.1f fF, coupling %.3f fF to %d nets, charge %.3f%s" % (
             total, total_coupling, len(coupling[name]), charge,
-            "" if holding is None else ", holding %.2f (Rh %.2f kohm)" % (holding, resistance[drivers[name]])))
+            "" if holding is None else ", holding %.3f (Rh %.2f kohm)" % (holding, resistance[drivers[name]])))
         for other, cc in worst:
             edge = " edge %.3f ns" % edges[other] if other in edges else ""
-            print("    %-40s %6.2f fF%s" % (other, cc, edge))
+            print("    %-40s %7.3f fF%s" % (other, cc, edge))
         rows.append([name, drivers[name], net["rule"] or "", "%.1f" % length, layers, "%.2f" % total,
                      "%.2f" % total_coupling, "%.3f" % charge, "" if holding is None else "%.3f" % holding])
+
+    print("")
+    for column, label in ((7, "charge"), (8, "holding")):
+        ranked = [row for row in rows if row[column] != ""]
+        if ranked:
+            worst = max(ranked, key=lambda row: float(row[column]))
+            print("worst %s figure %s on %s (%s um)" % (label, worst[column], worst[0], worst[3]))
 
     if args.aggressors:
         with open(args.aggressors, "w") as handle:
