@@ -15,6 +15,24 @@ pins, pin order, macro placement and supply grid, and the chip floorplan
 does not change between them. The function is defined in the Zeolite-SPOL
 Specification and the ports in the Zeolite-SPOL Interface.
 
+These notes describe release 1.1 of both revisions, a metal-only ECO of
+release 1.0. Its cells, fill cells, their places and the netlist are those
+of release 1.0, so the base layers of both revisions equal release 1.0's
+(the sign-off command's frozen check of runs signoff_04 and
+rfi_signoff_03). Two things changed:
+
+- The reset-tree nets longer than 150 um, 168 in the base and 179 in the
+  final revision, were rewired on Metal3 to Metal5 at triple spacing, off
+  Metal1, where they had run beside the cells' pins (run metal_eco_01).
+  The router's coupling estimate then flags one net of each revision
+  instead of two and one. Section 9 lists them.
+- The ``shift`` mode times shift and capture together: ``scan_en`` is free
+  and ``test_mode`` held at 1 (run shift_capture_01). The hand-off SDC and
+  Liberty of that mode now carry ``scan_en``.
+
+Only the routing and via layers from Metal1 up differ from release 1.0,
+and the outline, pins and supply grid are the same.
+
 2 Outline and Pins
 ==================
 
@@ -54,9 +72,11 @@ counted from the mean clock arrival at the block's registers.
 3 Hand-off Views
 ================
 
-``make views`` and ``make rfi-views`` build the views of each revision from
-a clean checkout, in ``build/spol/views/`` and ``build/spol_rfi/views/``.
-``make signoff`` builds them for both. Nothing built is committed.
+``make metal-eco-views`` and ``make rfi-metal-eco-views`` build the views
+of each revision's release 1.1 from a clean checkout, in
+``build/spol_metal_eco/views/`` and ``build/spol_rfi_metal_eco/views/``, and
+``make signoff`` builds them for both. Release 1.0's views come from
+``make views`` and ``make rfi-views``. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +93,8 @@ a clean checkout, in ``build/spol/views/`` and ``build/spol_rfi/views/``.
    * - ``spol_func.sdc``, ``spol_shift.sdc``
      - constraints of each mode with plain numbers, readable without this
        project's tools; their port delays count from one register clock pin
-       inside the block, so they are read with the netlist
+       inside the block, so they are read with the netlist; the shift file
+       is written from ``constraints/spol_shift_capture.sdc``
    * - ``spol_slow_1p08V_125C.spef``, ``spol_typ_1p20V_25C.spef``,
        ``spol_fast_1p32V_m40C.spef``
      - parasitics of the routed block, the extraction and corner scaling
@@ -82,15 +103,15 @@ a clean checkout, in ``build/spol/views/`` and ``build/spol_rfi/views/``.
      - timing abstract of each mode at the slow, typical and fast corners:
        setup and hold of every input, clock to output of every output and
        the pin capacitances, for ``clk`` and ``s_axi_aclk``; the shift
-       models time the scan ports
+       models time the scan ports and ``scan_en``
 
 The abstracts were read back into an empty chip and compared with the
-block's flat timing (run views_01). They agree within 0.2 ps on the
-optimistic side and within 6.2 ps on the pessimistic side. The chip must
-propagate its clocks to the block's clock pins and apply the block's 5%
-derates to the models. ``scan_en`` and ``test_mode`` are held by case
-analysis in both modes, so no model times them, and they carry only their
-pin capacitance.
+block's flat timing (run views_03). The chip must propagate its clocks to
+the block's clock pins and apply the block's 5% derates to the models.
+``scan_en`` has setup and hold arcs to ``clk`` and ``s_axi_aclk`` in the
+shift models. ``test_mode`` is held by case analysis in both modes and
+carries only its pin capacitance, and ``scan_en`` is held at 0 in the
+functional models.
 
 4 Clocking
 ==========
@@ -107,7 +128,9 @@ the frequency of ``clk``.
 The block balances its two trees inside, with the ``aclk`` tree delayed at
 its root. The chip delivers the two clocks with their edges aligned at the
 pins and budgets the insertion delays below, which are the mean arrivals at
-the registers from the sign-off runs (both modes alike).
+the registers from the release 1.1 sign-off runs (both modes alike). The
+ECO left the tree's cells as they were and moved some of its wires, which
+changed the base's ``clk`` arrival at slow by 9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -119,25 +142,25 @@ the registers from the sign-off runs (both modes alike).
      - Fast (ns)
      - Run
    * - base, ``clk``
-     - 2.203
-     - 1.438
-     - 0.995
-     - signoff_03
+     - 2.212
+     - 1.444
+     - 0.998
+     - signoff_04
    * - base, ``aclk``
      - 2.385
      - 1.480
      - 1.001
-     - signoff_03
+     - signoff_04
    * - final, ``clk``
      - 2.118
      - 1.363
      - 0.924
-     - rfi_signoff_02
+     - rfi_signoff_03
    * - final, ``aclk``
      - 2.322
      - 1.442
      - 0.974
-     - rfi_signoff_02
+     - rfi_signoff_03
 
 Every clock pin inside the block sees a transition of at most 0.20 ns at the
 slow corner (Zeolite-SPOL Specification, section 4.4). The chip must drive
@@ -180,9 +203,28 @@ stage. The table below gives the chain lengths.
      - 15 of 791 or 792 flops
      - 98 flops
 
-A test raises ``test_mode`` and ``scan_en`` together and runs both clocks
-at 20 MHz in phase while it shifts. In ``func`` both inputs are 0. The scan ports are timed with 40% of the 50 ns
-shift period as external delay. There is no capture mode to sign off.
+A test raises ``test_mode`` and keeps it high for the whole test, and runs
+both clocks at 20 MHz in phase. It shifts with ``scan_en`` high and
+captures with ``scan_en`` low. In ``func`` both inputs are 0. The scan
+ports and ``scan_en`` are timed with 40% of the 50 ns period as external
+delay, counted from the mean clock arrival at the registers.
+
+The capture protocol is as follows:
+
+1. Shift the chains with ``scan_en`` high.
+2. After the last shift edge, drive ``scan_en`` low within 20 ns of that
+   edge at the block's pin, and hold the scan inputs.
+3. Give one capture edge on ``clk`` and ``s_axi_aclk`` together, a full
+   period (50 ns) after the last shift edge.
+4. Drive ``scan_en`` high again within 20 ns after the capture edge, and
+   shift out.
+
+``scan_en`` reaches all 11,497 scan flops (11,975 in the final revision)
+through a buffer tree of 3.5 ns at slow. With the 20 ns budget its paths
+have at least 25.9 ns of setup slack at slow in both revisions (run
+shift_capture_01). ``scan_en`` must not change before a clock edge has
+passed the block's pin, since its hold slack is 0.19 ns at fast with no
+external delay.
 
 7 Power
 =======
@@ -203,9 +245,11 @@ at least 2.89% in both revisions.
 8 Revisions Compared
 ====================
 
-The figures below come from the whole sign-off runs signoff_03 (base) and
-rfi_signoff_02 (final revision), from a clean checkout of commit f487175. Timing is that of
-the extracted layout with 5% OCV derates, setup at slow and hold at fast.
+The figures below come from the whole sign-off runs signoff_04 (base) and
+rfi_signoff_03 (final revision) of release 1.1, from a clean checkout of
+commit 465f87b. Timing is that of the extracted layout with 5% OCV
+derates, setup at slow and hold at fast. Release 1.0's figures are in runs
+signoff_03 and rfi_signoff_02.
 
 The revisions compare as below.
 
@@ -217,14 +261,17 @@ The revisions compare as below.
      - Base
      - Final revision
    * - setup slack, ``func``, slow
-     - +0.302 ns
-     - +0.386 ns
+     - +0.299 ns
+     - +0.385 ns
    * - hold slack, ``func``, fast
      - +0.089 ns
      - +0.127 ns
-   * - setup and hold slack, ``shift``
+   * - setup and hold slack, ``shift`` with capture
      - +24.73 ns, +0.089 ns
-     - +25.27 ns, +0.127 ns
+     - +25.30 ns, +0.127 ns
+   * - setup and hold slack from ``scan_en``
+     - +25.90 ns, +0.19 ns
+     - +26.03 ns, +0.49 ns
    * - registers and scan flops
      - 11,497
      - 11,975
@@ -238,7 +285,7 @@ The revisions compare as below.
      - 94.4 mW
      - 94.8 mW
    * - static drop per rail, fed every 100 um
-     - 0.102% (1.22 mV)
+     - 0.102% (1.23 mV)
      - 0.041% (0.49 mV)
    * - router, DRC and LVS faults
      - none
@@ -252,9 +299,12 @@ The revisions compare as below.
   macros are the tightest paths of both revisions.
 - The kit's extra DRC rules and its density rules were not run, as a release
   of this size leaves them out.
-- Noise is judged by no sign-off check. The router's own estimate still
-  flags reset-tree nets that coupling could move by 0.66 of the supply in
-  the base (two nets) and 0.70 in the final revision (one net), run
-  layout_r6.
+- Noise is judged by no sign-off check. After the ECO the router's own
+  estimate flags one reset-tree net of each revision, ``net21008`` in the
+  base at 0.63 of the supply and ``reset_tree_1901_1_4`` in the final
+  revision at 0.67, each driven by a ``sg13g2_buf_8`` over more than a
+  millimetre. A ``sg13g2_buf_16`` driver clears each by the same estimate,
+  which is a change to the base layers (run metal_eco_01).
+- Capture is timed at 20 MHz only. At-speed capture is not timed.
 - Glitch power is not counted, and crossings were searched in the
   functional mode only.

@@ -54,3 +54,8 @@ signoff_03,2026-12-24,f487175,signoff,0.302,0.000,0.089,0,0,1723462,115278,"SIGN
 rfi_signoff_02,2026-12-24,f487175,signoff,0.386,0.000,0.127,0,0,1753697,115996,"SIGNOFF PASS, 29 passed incl. frozen, in the same make signoff; own scripts and frozen check with grid pass; 94.8 mW, IR 0.041%"
 release_01,2026-12-24,f487175,signoff,0.302,0.000,0.089,0,0,1723462,115278,"Release bars: SIGNOFF PASS, 29 passed with record 19 of 19 against runs/signoff.csv; extra DRC rules left out as for any release over 10,000 cells"
 rfi_release_01,2026-12-24,f487175,signoff,0.386,0.000,0.127,0,0,1753697,115996,"Release bars: SIGNOFF PASS, 30 passed incl. frozen and record 19 of 19"
+shift_capture_01,2026-12-24,16680e0,timing,24.725,0.000,0.089,,,1723462,115278,"Shift and capture with scan_en free on the release 1.0 base layout; scan_en paths +25.898 ns setup at slow, +0.188 ns hold at fast; final revision +25.268 / +0.127, nothing fails"
+metal_eco_01,2026-12-24,465f87b,eco,0.299,0.000,0.089,13,0,1723462,115278,"Metal ECO of the base: 168 reset-tree nets over 150 um rewired on Metal3 to Metal5 at triple spacing, 474 nets rerouted; router flags 1 net (0.63) against 2 (0.66); cells and fill unchanged"
+rfi_metal_eco_01,2026-12-24,465f87b,eco,0.385,0.000,0.127,41,0,1753697,115996,"Metal ECO of the final revision: 179 reset-tree nets rewired, 532 nets rerouted; router flags 1 net (0.67, lengthened from 817 to 1,883 um) against 1 (0.69)"
+signoff_04,2026-12-24,465f87b,signoff,0.299,0.000,0.089,0,0,1723462,115278,"Release 1.1 base: SIGNOFF PASS, 29 passed incl. frozen netlist and base layers; own scripts pass incl. shift and capture; 94.4 mW, IR 0.102%"
+rfi_signoff_03,2026-12-24,465f87b,signoff,0.385,0.000,0.127,0,0,1753697,115996,"Release 1.1 final revision: SIGNOFF PASS, 29 passed incl. frozen; own scripts and frozen check with grid pass; 94.8 mW, IR 0.041%"

@@ -16,6 +16,23 @@ spol,setup_slack_ns,0.301863
 spol,synth_cells,93417
 spol,timed_endpoints,50906
 spol,wire_length_um,6.34478e+06
+spol_metal_eco,bench_bins_per_sideband,256
+spol_metal_eco,bench_cycles_per_spectrum,512
+spol_metal_eco,bench_stream_end_ns,542424
+spol_metal_eco,bench_stream_start_ns,347094
+spol_metal_eco,cell_area_um2,1.72346e+06
+spol_metal_eco,core_area_um2,6.43185e+06
+spol_metal_eco,die_area_um2,6.55316e+06
+spol_metal_eco,excepted_endpoints,1932
+spol_metal_eco,exceptions,7
+spol_metal_eco,hold_slack_ns,0.089055
+spol_metal_eco,max_delays_ns,34.6152
+spol_metal_eco,period_ns,7.692
+spol_metal_eco,power_mw,94.3789
+spol_metal_eco,setup_slack_ns,0.298985
+spol_metal_eco,synth_cells,93417
+spol_metal_eco,timed_endpoints,62499
+spol_metal_eco,wire_length_um,6.34425e+06
 spol_rfi,bench_bins_per_sideband,256
 spol_rfi,bench_cycles_per_spectrum,512
 spol_rfi,bench_stream_end_ns,542732
@@ -33,3 +50,20 @@ spol_rfi,setup_slack_ns,0.385633
 spol_rfi,synth_cells,96017
 spol_rfi,timed_endpoints,52972
 spol_rfi,wire_length_um,6.40644e+06
+spol_rfi_metal_eco,bench_bins_per_sideband,256
+spol_rfi_metal_eco,bench_cycles_per_spectrum,512
+spol_rfi_metal_eco,bench_stream_end_ns,542732
+spol_rfi_metal_eco,bench_stream_start_ns,347402
+spol_rfi_metal_eco,cell_area_um2,1.7537e+06
+spol_rfi_metal_eco,core_area_um2,6.43185e+06
+spol_rfi_metal_eco,die_area_um2,6.55316e+06
+spol_rfi_metal_eco,excepted_endpoints,2054
+spol_rfi_metal_eco,exceptions,7
+spol_rfi_metal_eco,hold_slack_ns,0.127424
+spol_rfi_metal_eco,max_delays_ns,34.6152
+spol_rfi_metal_eco,period_ns,7.692
+spol_rfi_metal_eco,power_mw,94.7551
+spol_rfi_metal_eco,setup_slack_ns,0.384555
+spol_rfi_metal_eco,synth_cells,96017
+spol_rfi_metal_eco,timed_endpoints,65063
+spol_rfi_metal_eco,wire_length_um,6.40696e+06
