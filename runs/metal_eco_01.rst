@@ -151,10 +151,10 @@ over more than a millimetre:
   for it on Metal4 and Metal5 and took it round, and the ECO has no bound
   on a rewired net's detour.
 
-The probe cures both with a ``sg13g2_buf_16`` driver alone, so neither is
-a matter of spacing. Wiring cannot lower the driver's holding resistance,
-and a shorter route for the second would need a bound on detours in the
-ECO. A base-layer change cures all three that 1.0 and 1.1 flag: a
+The probe cures both with a ``sg13g2_buf_16`` driver alone. Wiring cannot
+lower the driver's holding resistance, and none of the eight settings
+cleared the base's net. A shorter route for the second would need a bound
+on detours in the ECO, which was not tried. A base-layer change cures all three that 1.0 and 1.1 flag: a
 ``sg13g2_buf_16`` in place of the ``sg13g2_buf_8`` driver of each (12.00
 um wide against 6.24 um, so its row needs 5.76 um more room), or a repeater
 halfway along. The base's reset root net, which the walk that keeps the

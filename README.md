@@ -31,8 +31,8 @@ ECO to each, and ran the sign-off command and the project's own scripts on
 both (runs signoff_04 and rfi_signoff_03), which wrote their figures to
 `runs/signoff.csv`. The release runs (`signoff run ... --release`) of the
 two ECO configurations had not been made at this commit. Release 1.0's
-figures stay in runs signoff_03,
-rfi_signoff_02, release_01 and rfi_release_01. Records of every run are in
+figures stay in runs signoff_03, rfi_signoff_02, release_01 and
+rfi_release_01. Records of every run are in
 `runs/`.
 
 | Target | Specification | Base | Final revision |
@@ -73,10 +73,12 @@ revision the frozen check of macros, pins, outline and supply grid against
 the base's floorplan DEF (and its three must-fail copies). The hand-off
 views of both were built from the ECO layouts and read back into an empty
 chip (run views_03), and the integration notes are in
-`doc/integration.rst`. Both release 1.0 configurations still build and
-pass from `make signoff-1.0`, since the flow, constraints and RTL that
-built them are unchanged. The design is one flat level, so the sign-off
-command's own timing is the flat timing of the block.
+`doc/integration.rst`. The flow, constraints and RTL that built release
+1.0 are unchanged, and the release 1.0 layouts that `make signoff` rebuilt
+equal release 1.0's DEF for DEF; `make signoff-1.0` signs them off with
+their own configurations, which was not run again for release 1.1. The
+design is one flat level, so the sign-off command's own timing is the flat
+timing of the block.
 
 Open, with reasons:
 
@@ -85,10 +87,13 @@ Open, with reasons:
   `sg13g2_buf_8` over more than a millimetre: `net21008` in the base at
   0.63 of the supply (1,169 um) and `reset_tree_1901_1_4` in the final
   revision at 0.67 (1,883 um, which the rewiring lengthened from 817 um).
-  Wiring cannot cure them: the estimate counts the driver's holding
-  resistance, and a `sg13g2_buf_16` driver alone clears each. That, or a
-  repeater halfway along, and a repeater on the base's reset root net,
-  need a change to the base layers (run metal_eco_01).
+  The estimate counts the driver's holding resistance, and a
+  `sg13g2_buf_16` driver alone clears each. No wiring setting that was
+  tried cleared the base's net. The final revision's net was not flagged
+  at its 1.0 length, so an ECO that bounds a rewired net's detour might
+  clear it, which was not tried. A stronger driver or a repeater halfway
+  along each, and a repeater on the base's reset root net, need a change
+  to the base layers (run metal_eco_01).
 - Mutant 103 (104 in the final revision) survives: a START just after a
   drain leaves an item in filter 3, whose extra history write is overwritten
   before any read, and no test reached an output difference. Its proof holds
