@@ -166,6 +166,8 @@ um on Metal4 and 123 um on Metal2, and the router no longer flags it.
 -------------
 
 No sign-off check judges noise, and the router's figure is an estimate
-whose model its help does not give. The charge and holding figures rest on
+whose model its help does not give. The sign-off routing check holds the
+rewired nets to the LEF's spacing, not to their triple-spacing rule, so the
+spacing rests on the router's own check. The charge and holding figures rest on
 the extraction's coupling, which lumps couplings under its threshold to
 ground. No transistor-level simulation of a glitch was run.

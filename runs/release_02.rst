@@ -32,8 +32,15 @@ every figure within its bar of run signoff_04::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS spol_metal_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The final revision's release run had not ended when this record was
-written.
+The final revision's ECO configuration also gave SIGNOFF PASS, with every
+figure within its bar of run rfi_signoff_03::
+
+    PASS  frozen       7 of 7 items passed, 591 s
+    PASS  slack        39 of 39 items passed, 688 s
+    PASS  drc          3 of 3 items passed, 2178 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spol_rfi_metal_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Neither configuration lists a pending item, and the lock check is not
 applicable in a clone without the locked limits beside it.

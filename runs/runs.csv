@@ -60,3 +60,4 @@ rfi_metal_eco_01,2026-12-24,465f87b,eco,0.385,0.000,0.127,41,0,1753697,115996,"M
 signoff_04,2026-12-24,465f87b,signoff,0.299,0.000,0.089,0,0,1723462,115278,"Release 1.1 base: SIGNOFF PASS, 29 passed incl. frozen netlist and base layers; own scripts pass incl. shift and capture; 94.4 mW, IR 0.102%"
 rfi_signoff_03,2026-12-24,465f87b,signoff,0.385,0.000,0.127,0,0,1753697,115996,"Release 1.1 final revision: SIGNOFF PASS, 29 passed incl. frozen; own scripts and frozen check with grid pass; 94.8 mW, IR 0.041%"
 release_02,2026-12-24,465f87b,signoff,0.299,0.000,0.089,0,0,1723462,115278,"Release bars on spol_metal_eco: SIGNOFF PASS, 30 passed with record 19 of 19 against runs/signoff.csv"
+rfi_release_02,2026-12-24,465f87b,signoff,0.385,0.000,0.127,0,0,1753697,115996,"Release bars on spol_rfi_metal_eco: SIGNOFF PASS, 30 passed incl. frozen and record 19 of 19"

@@ -29,10 +29,9 @@ The figures come from commit 465f87b: one `make signoff` from a clean
 checkout of it, which rebuilt both release 1.0 layouts exactly, applied the
 ECO to each, and ran the sign-off command and the project's own scripts on
 both (runs signoff_04 and rfi_signoff_03), which wrote their figures to
-`runs/signoff.csv`. The release run (`signoff run ... --release`) of the
-base's ECO configuration then gave SIGNOFF PASS with nothing open and
-record 19 of 19 (run release_02); the final revision's had not ended at
-this commit. Release 1.0's
+`runs/signoff.csv`. The release runs (`signoff run ... --release`) of both ECO
+configurations then gave SIGNOFF PASS with nothing open and record 19 of 19
+(runs release_02 and rfi_release_02). Release 1.0's
 figures stay in runs signoff_03, rfi_signoff_02, release_01 and
 rfi_release_01. Records of every run are in
 `runs/`.
