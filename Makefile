@@ -23,7 +23,7 @@ FUNC_SDC  := constraints/$(DESIGN)_func.sdc
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 export NUM_CORES   := $(THREADS)
 
-.PHONY: signoff-1.0 ci all synth floorplan floorplan-def pdn place signoff-base clock-tree correlation cts route eco final views signoff bench early trial \
+.PHONY: signoff-1.0 signoff-1.1 ci all synth floorplan floorplan-def pdn place signoff-base clock-tree correlation cts route eco final views signoff bench early trial \
         check-tools model-test check-floorplan check-floorplan-bad picture readme-picture power-sources layout-checks clean FORCE
 
 all: final views
@@ -276,7 +276,9 @@ SIGNOFF_FLAGS ?=
 # Release 1.1 of both revisions from the same checkout: each release 1.0
 # layout is rebuilt, rewired by the metal ECO and signed off. Each runs even
 # when the other failed.
-signoff:
+signoff: signoff-1.1
+
+signoff-1.1:
 	@status=0; \
 	$(MAKE) --no-print-directory metal-eco-signoff || status=1; \
 	$(MAKE) --no-print-directory rfi-metal-eco-signoff || status=1; \
