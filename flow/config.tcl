@@ -11,6 +11,13 @@ proc setting {name value} {
   return $::env($name)
 }
 
+# A release's own settings stand in FLOW_SETTINGS_FILE, a file of lines
+# 'set ::env(NAME) value' read ahead of the defaults below (release 1.2:
+# flow/recover.tcl). Without it the flow is that of releases 1.0 and 1.1.
+if {[info exists ::env(FLOW_SETTINGS_FILE)] && $::env(FLOW_SETTINGS_FILE) ne ""} {
+  source $::env(FLOW_SETTINGS_FILE)
+}
+
 # ---------------------------------------------------------------------------
 # Design and folders
 # ---------------------------------------------------------------------------

@@ -103,6 +103,15 @@ foreach corner {slow fast} {
 }
 
 # ---------------------------------------------------------------------------
+# Early clock of the SRAMs
+# ---------------------------------------------------------------------------
+
+setting SRAM_CLOCK_TAPS 0
+if {$::env(SRAM_CLOCK_TAPS)} {
+  source $flow_dir/sram_clock.tcl
+}
+
+# ---------------------------------------------------------------------------
 # Late clock of the 512-word read registers
 # ---------------------------------------------------------------------------
 
@@ -130,9 +139,17 @@ proc registers_behind {net} {
   return $found
 }
 
+# With early SRAM clocks the read paths gain more than this, and
+# LATE_READ_CLOCK at 0 leaves the read registers on the tree.
+setting LATE_READ_CLOCK 1
+set late_read_macros {}
+if {$::env(LATE_READ_CLOCK)} {
+  set late_read_macros [get_cells -filter "ref_name =~ RM_IHPSG13_*_512x*" *]
+}
+
 set read_registers {}
 set read_clock [dict create]
-foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*_512x*" *] {
+foreach macro $late_read_macros {
   foreach data_pin [get_pins -of_objects $macro -filter "direction == output && lib_pin_name =~ *DOUT*"] {
     set net [get_nets -quiet -of_objects $data_pin]
     if {$net ne ""} {
@@ -200,6 +217,16 @@ puts "late clock: [llength $late_cells] buffers on [dict size $leaf_pins] leaf n
 if {[llength $read_registers] > 0} {
   report_checks -path_delay max -format full_clock_expanded \
     -to [get_pins -of_objects [lindex $read_registers 0] -filter "lib_pin_name == D"]
+}
+
+# ---------------------------------------------------------------------------
+# Scan chains in the order of the tree
+# ---------------------------------------------------------------------------
+
+setting SCAN_RESTITCH 0
+if {$::env(SCAN_RESTITCH)} {
+  source $flow_dir/scan_restitch.tcl
+  estimate_parasitics -placement
 }
 
 # ---------------------------------------------------------------------------

@@ -80,6 +80,27 @@ setting ANTENNA_ROUNDS    3
 setting ECO_ROUNDS      3
 setting ECO_HOLD_TARGET 0.05
 
+# The hold repair of the ECO works on extracted wires, which equal
+# sign-off's, and may take a margin of its own
+setting ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)
+
+set dbu_area [expr {[[ord::get_db_block] getDbUnitsPerMicron] ** 2}]
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu_area)}]
+    }
+  }
+  return $area
+}
+
+# Post-route power recovery: percent of the paths with slack (0 is off) and
+# the setup slack at which it stops
+setting POWER_RECOVERY    0
+setting POWER_SETUP_FLOOR 0.15
+
 # Clock edges are held under the SDC's 0.20 ns with 5% to spare
 setting CLOCK_EDGE_TARGET 0.19
 
@@ -190,7 +211,24 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
 
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-    repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+
+    # Power recovery in the first round, on the extracted wires: cells on
+    # paths with setup slack to spare are made smaller, down to a setup
+    # slack of POWER_SETUP_FLOOR at the slow corner. Should it end below the
+    # floor, setup repair takes it back up to the floor.
+    if {$eco_round == 1 && $::env(POWER_RECOVERY) > 0} {
+      set setup_before [worst_slack -max]
+      set area_before  [cell_area]
+      repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(POWER_SETUP_FLOOR)
+      set setup_after [worst_slack -max]
+      if {$setup_after < $::env(POWER_SETUP_FLOOR)} {
+        repair_timing -setup -setup_margin $::env(POWER_SETUP_FLOOR)
+      }
+      puts [format "power recovery: setup %.3f -> %.3f -> %.3f ns (floor %.3f ns), cell area %.0f -> %.0f um2" \
+              $setup_before $setup_after [worst_slack -max] $::env(POWER_SETUP_FLOOR) $area_before [cell_area]]
+    }
+
+    repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
 
     # Hold repair can leave a few ends in every round. A delay cell in front
     # of each such pin mends them.

@@ -141,7 +141,10 @@ setting RESET_TREE_MIN_LOADS 64
 # Buffers by level, from the flops up. A leaf driven by a buf_4 was the net
 # that coupling from switching neighbours could flip (0.65 of the supply in
 # run layout_r5), so every level takes a buf_8.
-set reset_tree_cells {sg13g2_buf_8 sg13g2_buf_8}
+# RESET_TREE_CELLS names them by level, from the leaves up; the last serves
+# every level above.
+setting RESET_TREE_CELLS {sg13g2_buf_8 sg13g2_buf_8}
+set reset_tree_cells $::env(RESET_TREE_CELLS)
 
 set reset_nets {}
 foreach net [$block getNets] {
@@ -262,7 +265,9 @@ foreach reset_net $reset_nets {
 # A kept net that still reaches a load far from its driver (one ran 1.7 mm
 # to a single flop) gets repeaters, each placed halfway to the loads, until
 # no load lies more than RESET_REPEATER_SPAN from its driver.
-setting RESET_REPEATER_SPAN 500
+setting RESET_REPEATER_SPAN   500
+setting RESET_REPEATER_CELL   sg13g2_buf_8
+setting RESET_REPEATER_PASSES 4
 proc farthest_load {net} {
   set driver ""
   set loads {}
@@ -292,7 +297,7 @@ proc farthest_load {net} {
   return [list [expr {$far / double($::dbu)}] [expr {$middle_x / $::dbu}] [expr {$middle_y / $::dbu}]]
 }
 set repeaters 0
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < $::env(RESET_REPEATER_PASSES)} {incr pass} {
   set long {}
   foreach net $kept_nets {
     lassign [farthest_load $net] far middle_x middle_y
@@ -310,7 +315,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       $inst setDoNotTouch 0
     }
     $net setDoNotTouch 0
-    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(RESET_REPEATER_CELL) \
                   -location [list $middle_x $middle_y] -buffer_name reset_repeater -net_name reset_repeater]
     $net setDoNotTouch 1
     foreach inst $touched {
@@ -327,6 +332,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 puts "reset trees: $repeaters repeaters on long kept nets"
+
+# A net between two repeaters could be left out of the kept set, and later
+# repair then put a buffer of its own on it (a buf_16 driving 630 um to a
+# buf_1 on the base's reset root in release 1.1). With RESET_KEEP_WALK at 1
+# each tree is walked again from its root once the repeaters stand, so that
+# every net and buffer of it is kept.
+setting RESET_KEEP_WALK 0
+if {$::env(RESET_KEEP_WALK)} {
+  set kept_nets [lsort -unique $kept_nets]
+  set kept_before [llength $kept_nets]
+  foreach reset_net $reset_nets {
+    keep_buffer_tree $reset_net
+  }
+  set kept_nets [lsort -unique $kept_nets]
+  puts "reset trees: walked again after the repeaters, [llength $kept_nets] kept nets ([expr {[llength $kept_nets] - $kept_before}] more)"
+}
 
 # The kept reset nets are routed at twice the spacing of a signal wire,
 # which halves their coupling to the switching wires beside them
