@@ -23,6 +23,10 @@ FUNC_SDC  := constraints/$(DESIGN)_func.sdc
 export RESULTS_DIR := $(CURDIR)/$(BUILD)
 export NUM_CORES   := $(THREADS)
 
+# A release's own layout settings (flow/config.tcl); empty for 1.0 and 1.1
+FLOW_SETTINGS_FILE ?=
+export FLOW_SETTINGS_FILE
+
 .PHONY: signoff-1.0 signoff-1.1 ci all synth floorplan floorplan-def pdn place signoff-base clock-tree correlation cts route eco final views signoff bench early trial \
         check-tools model-test check-floorplan check-floorplan-bad picture readme-picture power-sources layout-checks clean FORCE
 
@@ -51,7 +55,7 @@ endef
 # A layout stage reads the common settings, its own script, the other
 # scripts that it sources from flow/ and the functional constraints
 sourced     = $(if $(wildcard $(1)),$(shell sed -n 's|^ *source *\$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|flow/\1|p' $(1)))
-flow_inputs = flow/config.tcl flow/$(1).tcl $(call sourced,flow/$(1).tcl) $(FUNC_SDC) /opt/signoff/sdc.tcl
+flow_inputs = flow/config.tcl flow/$(1).tcl $(call sourced,flow/$(1).tcl) $(FUNC_SDC) /opt/signoff/sdc.tcl $(FLOW_SETTINGS_FILE)
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -216,6 +220,7 @@ include views.mk
 include holdcells.mk
 include tests/formal/formal.mk
 include eco/metal_eco.mk
+include eco/recover.mk
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -242,7 +247,7 @@ layout-checks: $(FINAL_DB)
 # ---------------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS := check-tools model-test bench formal final metal-eco early check-floorplan check-floorplan-bad layout-checks \
+CI_STEPS := check-tools model-test bench formal final recover-final early check-floorplan check-floorplan-bad layout-checks \
             equiv equiv-layout
 
 ci:
@@ -273,11 +278,19 @@ power-sources: $(FINAL_DB)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 of both revisions from the same checkout: each release 1.0
-# layout is rebuilt, rewired by the metal ECO and signed off. Each runs even
-# when the other failed.
-signoff: signoff-1.1
+# Release 1.2 of both revisions from the same checkout: each is laid out
+# again with the settings of flow/recover.tcl and signed off, against its
+# release 1.1 layout, which is built first. Each runs even when the other
+# failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory recover-signoff || status=1; \
+	$(MAKE) --no-print-directory rfi-recover-signoff || status=1; \
+	if [ $$status -eq 0 ]; then echo "both revisions signed off"; else echo "sign-off failed, see above"; fi; \
+	exit $$status
 
+# Release 1.1 of both revisions: each release 1.0 layout is rebuilt, rewired
+# by the metal ECO and signed off
 signoff-1.1:
 	@status=0; \
 	$(MAKE) --no-print-directory metal-eco-signoff || status=1; \
