@@ -71,7 +71,7 @@ recover_noise = $(call metal_eco_noise,$(1),$(1),after) && \
 
 # Hold cells by endpoint class on the 1.2 layout, with the fast parasitics of
 # its sign-off run
-recover_hold_cells = $(MAKE) --no-print-directory hold-cells HOLD_LAYOUT=$(1)/final/$(DESIGN).odb \
+recover_hold_cells = $(MAKE) --no-print-directory hold-cells FLOW_SETTINGS_FILE=$(RECOVER_SETTINGS) HOLD_LAYOUT=$(1)/final/$(DESIGN).odb \
 	HOLD_SPEF=build/signoff/$(2)/parasitics/fast_1p32V_m40C.spef HOLD_REPORT=$(1)/final/hold_cells.rpt
 
 # ---------------------------------------------------------------------------
@@ -91,8 +91,8 @@ recover-signoff: recover-final recover-views power-sources metal-eco
 	@$(call shift_timing_bad,$(RECOVER_BASE),build/signoff/$(DESIGN)_recover/parasitics,$(RECOVER_BASE)/final)
 	@$(call recover_frozen,$(RECOVER_BASE),$(METAL_ECO_BASE))
 	@$(call recover_frozen_bad,$(RECOVER_BASE),$(METAL_ECO_BASE))
-	@$(call recover_noise,$(RECOVER_BASE),$(METAL_ECO_BASE))
 	$(call recover_hold_cells,$(RECOVER_BASE),$(DESIGN)_recover)
+	@$(call recover_noise,$(RECOVER_BASE),$(METAL_ECO_BASE))
 
 rfi-recover-signoff: rfi-recover-final rfi-recover-views rfi-bench-files rfi-metal-eco
 	@$(RFI_POWER_SOURCES)
@@ -105,5 +105,5 @@ rfi-recover-signoff: rfi-recover-final rfi-recover-views rfi-bench-files rfi-met
 	$(call shift_timing,$(RECOVER_RFI),build/signoff/$(DESIGN)_rfi_recover/parasitics,$(RECOVER_RFI)/final)
 	@$(call recover_frozen,$(RECOVER_RFI),$(METAL_ECO_RFI))
 	@$(call recover_frozen_bad,$(RECOVER_RFI),$(METAL_ECO_RFI))
-	@$(call recover_noise,$(RECOVER_RFI),$(METAL_ECO_RFI))
 	$(call recover_hold_cells,$(RECOVER_RFI),$(DESIGN)_rfi_recover)
+	@$(call recover_noise,$(RECOVER_RFI),$(METAL_ECO_RFI))

@@ -45,6 +45,13 @@ set tree_options [list \
 # A fixed repeater spacing on the trunks from the west edge made the tree
 # deeper here (18 levels and 3.3 ns at 150 um, 12 levels and 1.9 ns when
 # the builder chose). A builder that needs one takes CTS_BUF_DISTANCE.
+# CTS_SINK_BUFFER names the one cell that drives the sink clusters; empty,
+# the builder picks among CTS_BUF_LIST by load
+setting CTS_SINK_BUFFER {}
+if {$::env(CTS_SINK_BUFFER) ne ""} {
+  lappend tree_options -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
+}
+
 if {[info exists ::env(CTS_BUF_DISTANCE)] && $::env(CTS_BUF_DISTANCE) ne ""} {
   lappend tree_options -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 }

@@ -96,6 +96,9 @@ proc cell_area {} {
   return $area
 }
 
+# Kept reset nets routed longer than this (um) get a repeater; 0 is off
+setting RESET_ROUTE_LIMIT 0
+
 # Post-route power recovery: percent of the paths with slack (0 is off) and
 # the setup slack at which it stops
 setting POWER_RECOVERY    0
@@ -180,6 +183,77 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
       puts "eco: [$nearest getName] in front of [get_full_name $pin]"
     }
   } else {
+    # Kept reset nets that routing led far round their span (a net of
+    # 346 um between its pins was routed over 1.8 mm in run recover_01) are
+    # the ones that the router's estimate still flags. With RESET_ROUTE_LIMIT
+    # above 0, each kept net routed longer than that gets a buf_16 halfway
+    # to its far loads in the first round, and both halves are routed again.
+    if {$eco_round == 1 && $::env(RESET_ROUTE_LIMIT) > 0} {
+      set dbu [$block getDbUnitsPerMicron]
+      set long_nets {}
+      foreach net [$block getNets] {
+        if {[$net isDoNotTouch] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"
+            && [[$net getWire] getLength] / double($dbu) > $::env(RESET_ROUTE_LIMIT)} {
+          lappend long_nets $net
+        }
+      }
+      foreach net $long_nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+          continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far 0
+        foreach iterm $loads {
+          lassign [$iterm getAvgXY] found x y
+          set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+        set far_loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+          lassign [$iterm getAvgXY] found x y
+          if {abs($x - $driver_x) + abs($y - $driver_y) >= $far / 2} {
+            lappend far_loads $iterm
+            incr sum_x $x
+            incr sum_y $y
+          }
+        }
+        set x [expr {($driver_x + $sum_x / [llength $far_loads]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $sum_y / [llength $far_loads]) / 2.0 / $dbu}]
+        set rule [$net getNonDefaultRule]
+        set length [expr {[[$net getWire] getLength] / double($dbu)}]
+        set touched [lmap iterm [$net getITerms] {$iterm getInst}]
+        foreach inst $touched {
+          $inst setDoNotTouch 0
+        }
+        $net setDoNotTouch 0
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_16 \
+                      -load_pins [lmap iterm $far_loads {get_pins [string map {\\ {}} [$iterm getName /]]}] \
+                      -location [list $x $y] -buffer_name reset_route -net_name reset_route]
+        $net setDoNotTouch 1
+        foreach inst $touched {
+          if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+          }
+        }
+        set inst [$block findInst [get_full_name $buffer]]
+        $inst setDoNotTouch 1
+        set output [[$inst findITerm X] getNet]
+        $output setNonDefaultRule $rule
+        $output setDoNotTouch 1
+        puts [format "eco: reset net %s routed over %.0f um: buf_16 %s before %d loads" [$net getName] $length [$inst getName] [llength $far_loads]]
+      }
+    }
+
     # Clock pins over CLOCK_EDGE_TARGET sit at the far end of long clock
     # nets, which the tree builder priced only at the registers. A buffer
     # halfway from the driver to them takes them over.

@@ -338,15 +338,136 @@ puts "reset trees: $repeaters repeaters on long kept nets"
 # buf_1 on the base's reset root in release 1.1). With RESET_KEEP_WALK at 1
 # each tree is walked again from its root once the repeaters stand, so that
 # every net and buffer of it is kept.
+#
+# Design repair may also have buffered the net above the tree, from the
+# reset synchronizer's bypass mux to the tree's top buffers, into a chain
+# that the walk from the tree's own net did not reach (seven buffers down to
+# a buf_1 in run recover_01). The walk therefore starts at the first net
+# up from the tree that a cell other than a buffer drives.
+proc reset_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+  return $net
+}
+
 setting RESET_KEEP_WALK 0
 if {$::env(RESET_KEEP_WALK)} {
   set kept_nets [lsort -unique $kept_nets]
   set kept_before [llength $kept_nets]
   foreach reset_net $reset_nets {
-    keep_buffer_tree $reset_net
+    set root [reset_root $reset_net]
+    if {$root ne $reset_net} {
+      puts "reset tree on [string map {\\ {}} [$reset_net getName]]: walked from [string map {\\ {}} [$root getName]] above it"
+    }
+    keep_buffer_tree $root
   }
   set kept_nets [lsort -unique $kept_nets]
   puts "reset trees: walked again after the repeaters, [llength $kept_nets] kept nets ([expr {[llength $kept_nets] - $kept_before}] more)"
+}
+
+# A repeater halfway to the mean of the loads leaves a far load where it was
+# when the loads lie apart: a level-1 tree net of the final revision kept a
+# load 737 um away, was routed over 1.9 mm and stayed flagged by the
+# router's estimate with a buf_16 driver (run recover_01). With
+# RESET_SPLIT_SPAN above 0, the loads of a kept net beyond that span get a
+# buf_16 of their own, halfway between the driver and them.
+setting RESET_SPLIT_SPAN 0
+if {$::env(RESET_SPLIT_SPAN) > 0} {
+  set split 0
+  foreach net $kept_nets {
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $::env(RESET_SPLIT_SPAN)} {
+          lappend far $iterm
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+    set touched [lmap iterm [$net getITerms] {$iterm getInst}]
+    foreach inst $touched {
+      $inst setDoNotTouch 0
+    }
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $far {get_pins [string map {\\ {}} [$iterm getName /]]}] \
+                  -location [list $x $y] -buffer_name reset_split -net_name reset_split]
+    $net setDoNotTouch 1
+    foreach inst $touched {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setDoNotTouch 1
+    set output [[$inst findITerm X] getNet]
+    $output setDoNotTouch 1
+    lappend kept_nets $output
+    incr split
+  }
+  puts "reset trees: $split kept nets with loads beyond $::env(RESET_SPLIT_SPAN) um given a buf_16 before them"
+}
+
+# The router's estimate counts a driver's holding resistance: a buf_8 on a
+# kept net of 400 um to one flop was still flagged (0.73 of the supply in
+# run recover_01). With RESET_STRONG_SPAN above 0, each buffer that drives a
+# kept net with a load farther than that becomes a buf_16. Reset nets do
+# not switch in function, so this costs area, not power.
+setting RESET_STRONG_SPAN 0
+if {$::env(RESET_STRONG_SPAN) > 0} {
+  set strong [$db findMaster sg13g2_buf_16]
+  set swapped 0
+  foreach net $kept_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver getMaster] eq $strong} {
+      continue
+    }
+    if {[lindex [farthest_load $net] 0] > $::env(RESET_STRONG_SPAN)} {
+      set kept_cell [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      $driver swapMaster $strong
+      $driver setDoNotTouch $kept_cell
+      incr swapped
+    }
+  }
+  puts "reset trees: $swapped drivers of kept nets with a load beyond $::env(RESET_STRONG_SPAN) um made a buf_16"
 }
 
 # The kept reset nets are routed at twice the spacing of a signal wire,
