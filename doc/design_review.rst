@@ -360,3 +360,67 @@ cures them without a change to the base layers.
      - Run shift_capture_01 on the 1.0 layouts (nothing fails), the shift
        mode of runs signoff_04 and rfi_signoff_03, and the shift models
        of run views_03 with ``scan_en`` arcs.
+
+4 Review of Release 1.1
+=======================
+
+What landed for release 1.1 was reviewed at commit b59a935: the records,
+the README, the ECO configurations, the shift-capture constraints and the
+layout picture. The four items below are taken up by release 1.2, a
+re-layout of both revisions from the same synthesis in the frozen
+floorplan (run recover_01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The layouts held 4,567 and 4,292 hold cells (42,248 and
+       38,846 um2), half of them on scan links and a third of the area on
+       SRAM inputs, each switching with its data, and the repair added a
+       margin of 0.1 ns at every stage.
+     - Minor
+     - SRAM clock pins tapped higher up the tree, 0.40 ns ahead of the
+       registers at fast, so the macros' hold is covered in skew; chains
+       restitched in the order of the clock tree; hold margins of 0.03 ns
+       before extraction and 0.01 ns after it, from the drift measured
+       between the stages.
+     - Run recover_01 (diagnosis, trials, drift); the hold-cell reports of
+       runs signoff_05 and rfi_signoff_04 against the targets of at most
+       21,124 and 19,423 um2.
+   * - R2
+     - Both clock trees had 13 levels and 2.2 to 2.4 ns of latency, and
+       took 15.8 and 16.1 mW, a sixth of the power.
+     - Minor
+     - Leaves of ``sg13g2_buf_2`` where the slew aim allows, no late read
+       clock (the SRAM taps give the read paths their time), post-route
+       power recovery down to a setup floor of 0.15 ns. Register power
+       (42%) needs clock gating in the RTL and is recorded for a later job.
+     - Runs signoff_05 and rfi_signoff_04 (power check and levels) against
+       the 5% target; run recover_01 for the three attempts and what limits
+       the figure.
+   * - R3
+     - The router's estimate still flagged one reset-tree net in each
+       revision, each a ``sg13g2_buf_8`` over a millimetre, and the tree
+       walk that keeps the reset trees from repair missed the base's root.
+     - Serious
+     - The walk starts at the root and runs again after the repeaters;
+       buf_16 drivers, splits and repeaters on long kept nets at
+       placement, and a repeater in the ECO on kept nets routed over
+       800 um.
+     - The noise estimate of runs signoff_05 and rfi_signoff_04, which
+       must fail on the release 1.1 layouts.
+   * - R4
+     - The release runs of 1.1 reported the lock check as not applicable,
+       since no locked files stood beside the checkout where they ran.
+     - Minor
+     - The record and release runs of 1.2, and the rebuild of 1.1, run in
+       a clean checkout with the locked files beside it; the testbench
+       files equal the locked copies.
+     - Runs signoff_05, rfi_signoff_04, release_03 and rfi_release_03 (lock
+       check applied), and the 1.1 rebuild of run signoff_05.

@@ -107,3 +107,25 @@ rfi-recover-signoff: rfi-recover-final rfi-recover-views rfi-bench-files rfi-met
 	@$(call recover_frozen_bad,$(RECOVER_RFI),$(METAL_ECO_RFI))
 	$(call recover_hold_cells,$(RECOVER_RFI),$(DESIGN)_rfi_recover)
 	@$(call recover_noise,$(RECOVER_RFI),$(METAL_ECO_RFI))
+
+# ---------------------------------------------------------------------------
+# Port register skew for the integration notes
+# ---------------------------------------------------------------------------
+
+# Clock arrival at the registers behind the sample, result and AXI4-Lite
+# ports of each 1.2 layout, at each corner, with the parasitics of its
+# sign-off run; $(1): layout folder, $(2): sign-off run
+recover_port_skew = for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  name=$${corner%%:*}; \
+	  PORT_SKEW_LAYOUT=$(1)/final/$(DESIGN).def PORT_SKEW_SPEF=build/signoff/$(2)/parasitics/$${corner\#*:}.spef \
+	  PORT_SKEW_CORNER=$$name PORT_SKEW_REPORT=$(1)/final/port_skew_$$name.rpt \
+	    $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(1)/final/port_skew_$$name.log \
+	    scripts/port_skew.tcl > /dev/null 2>&1 || { grep -h 'PORT SKEW FAIL' $(1)/final/port_skew_$$name.log; exit 1; }; \
+	  cat $(1)/final/port_skew_$$name.rpt; \
+	done
+
+.PHONY: recover-port-skew
+
+recover-port-skew:
+	$(call recover_port_skew,$(RECOVER_BASE),$(DESIGN)_recover)
+	$(call recover_port_skew,$(RECOVER_RFI),$(DESIGN)_rfi_recover)

@@ -61,3 +61,9 @@ signoff_04,2026-12-24,465f87b,signoff,0.299,0.000,0.089,0,0,1723462,115278,"Rele
 rfi_signoff_03,2026-12-24,465f87b,signoff,0.385,0.000,0.127,0,0,1753697,115996,"Release 1.1 final revision: SIGNOFF PASS, 29 passed incl. frozen; own scripts and frozen check with grid pass; 94.8 mW, IR 0.041%"
 release_02,2026-12-24,465f87b,signoff,0.299,0.000,0.089,0,0,1723462,115278,"Release bars on spol_metal_eco: SIGNOFF PASS, 30 passed with record 19 of 19 against runs/signoff.csv"
 rfi_release_02,2026-12-24,465f87b,signoff,0.385,0.000,0.127,0,0,1753697,115996,"Release bars on spol_rfi_metal_eco: SIGNOFF PASS, 30 passed incl. frozen and record 19 of 19"
+recover_01_first,2026-12-24,e019613,final,0.133,0.000,0.050,0,,,,"Release 1.2 trial, base: first complete layout with SRAM clock taps, scan restitch, buf_2 leaves, hold margins 0.03/0.01, power recovery; 412 hold cells inserted; 90.844 mW (power check only); router flags 1 reset net"
+recover_01_split400,2026-12-24,76c698c,final,0.225,0.000,0.023,0,,,,"Release 1.2 trial, base: buf_16 reset drivers beyond 150 um, split beyond 400 um; 730 hold cells, 5,968 um2; 91.33 mW; 2 nets flagged"
+rfi_recover_01_split400,2026-12-24,76c698c,final,0.219,0.000,0.038,0,,,,"Release 1.2 trial, final revision, same settings; 658 hold cells, 5,099 um2; no net flagged"
+recover_01_slew40,2026-12-24,76c698c,final,0.218,0.000,0.039,0,,,,"Release 1.2 trial, base: repair slew margin 40 and cap margin 10; 91.66 mW, not kept"
+recover_01_split250,2026-12-24,76c698c,final,0.282,0.000,0.042,0,,,,"Release 1.2 trial, base: reset walk from the root, split beyond 250 um; 2 nets flagged (0.70, 0.63)"
+recover_01_route800,2026-12-24,3d5e6b6,final,0.191,0.000,0.042,0,,,,"Release 1.2 trial, base: ECO repeaters on kept reset nets routed over 800 um; 1 net flagged (0.71, routed round the SRAM u_window.u_memory)"
