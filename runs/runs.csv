@@ -66,4 +66,4 @@ recover_01_split400,2026-12-24,76c698c,final,0.225,0.000,0.023,0,,,,"Release 1.2
 rfi_recover_01_split400,2026-12-24,76c698c,final,0.219,0.000,0.038,0,,,,"Release 1.2 trial, final revision, same settings; 658 hold cells, 5,099 um2; no net flagged"
 recover_01_slew40,2026-12-24,76c698c,final,0.218,0.000,0.039,0,,,,"Release 1.2 trial, base: repair slew margin 40 and cap margin 10; 91.66 mW, not kept"
 recover_01_split250,2026-12-24,76c698c,final,0.282,0.000,0.042,0,,,,"Release 1.2 trial, base: reset walk from the root, split beyond 250 um; 2 nets flagged (0.70, 0.63)"
-recover_01_route800,2026-12-24,3d5e6b6,final,0.191,0.000,0.042,0,,,,"Release 1.2 trial, base: ECO repeaters on kept reset nets routed over 800 um; 1 net flagged (0.71, routed round the SRAM u_window.u_memory)"
+recover_01_route800,2026-12-24,3d5e6b6,final,0.277,0.000,0.042,0,,,,"Release 1.2 trial, base: ECO repeaters on kept reset nets routed over 800 um; 1 net flagged (0.71, routed round the SRAM u_window.u_memory)"
