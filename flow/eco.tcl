@@ -99,10 +99,71 @@ proc cell_area {} {
 # Kept reset nets routed longer than this (um) get a repeater; 0 is off
 setting RESET_ROUTE_LIMIT 0
 
+# Drivers of the data nets over a slew or capacitance limit by the timer on
+# the loaded parasitics: for a capacitance violation the pin's own instance,
+# for a slew violation the driver of the pin's net. Clock nets have their
+# own step (CLOCK_EDGE_TARGET).
+proc electrical_drivers {} {
+  set clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [get_full_name $net] 1
+  }
+  set file [file join [stage_dir 7_eco] electrical_check.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set drivers {}
+  set section ""
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} {
+      continue
+    }
+    if {$section ne "" && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property [get_cells -of_objects $pin] is_macro] && [get_property $pin direction] eq "output"} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} {
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+      }
+      if {$pin ne ""} {
+        lappend drivers [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $drivers]
+}
+
+# The next larger cell of the same kind (buf_1 to buf_2, inv_2 to inv_4 and
+# so on), or "" where there is none
+proc next_size {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> stem size]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [[ord::get_db] findMaster ${stem}_$larger] ne "NULL"} {
+      return ${stem}_$larger
+    }
+  }
+  return ""
+}
+
+# With ECO_ELECTRICAL at 1, each round ends by upsizing the drivers of the
+# nets over a limit on the extracted wires, which design repair, pricing
+# wires by their estimate, can miss on nets that routing led far round, and
+# a round ends only with no such net left
+setting ECO_ELECTRICAL 0
+
 # Post-route power recovery: percent of the paths with slack (0 is off) and
 # the setup slack at which it stops
 setting POWER_RECOVERY    0
 setting POWER_SETUP_FLOOR 0.15
+setting POWER_SLEW_MARGIN 10
+setting POWER_CAP_MARGIN  10
 
 # Clock edges are held under the SDC's 0.20 ns with 5% to spare
 setting CLOCK_EDGE_TARGET 0.19
@@ -298,6 +359,11 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
       if {$setup_after < $::env(POWER_SETUP_FLOOR)} {
         repair_timing -setup -setup_margin $::env(POWER_SETUP_FLOOR)
       }
+      # Smaller drivers can take a net over its slew or capacitance limit
+      # (an SRAM data pin at 0.635 ns against 0.595 ns, two buffers over
+      # 300 fF in run signoff_05's first attempt), so design repair runs
+      # again, with a margin for the rerouting to come.
+      repair_design -slew_margin $::env(POWER_SLEW_MARGIN) -cap_margin $::env(POWER_CAP_MARGIN)
       puts [format "power recovery: setup %.3f -> %.3f -> %.3f ns (floor %.3f ns), cell area %.0f -> %.0f um2" \
               $setup_before $setup_after [worst_slack -max] $::env(POWER_SETUP_FLOOR) $area_before [cell_area]]
     }
@@ -316,6 +382,26 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
                   -buffer_name eco_hold -net_name eco_hold]
       puts "eco: [get_full_name $cell] in front of [get_full_name $pin]"
     }
+  }
+
+  if {!$::env(ECO_METAL_ONLY) && $::env(ECO_ELECTRICAL)} {
+    set upsized 0
+    foreach name [electrical_drivers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        puts "eco: electrical violation at $name left: kept from repair"
+        continue
+      }
+      set larger [next_size [[$inst getMaster] getName]]
+      if {$larger eq ""} {
+        puts "eco: electrical violation at $name left: no larger [[$inst getMaster] getName]"
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      puts "eco: $name upsized to $larger for slew or capacitance"
+      incr upsized
+    }
+    puts "eco: $upsized drivers upsized for slew or capacitance"
   }
 
   # Cells that the edits left as they were are locked while the placement is
@@ -389,7 +475,12 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
   set setup_slack [worst_slack -max]
   set hold_slack  [worst_slack -min]
   puts [format "eco round %d: setup %.3f ns, hold %.3f ns" $eco_round $setup_slack $hold_slack]
-  if {$hold_slack >= $::env(ECO_HOLD_TARGET) && $setup_slack >= 0.0} {
+  set electrical_left 0
+  if {$::env(ECO_ELECTRICAL)} {
+    set electrical_left [llength [electrical_drivers]]
+    puts "eco round $eco_round: $electrical_left drivers of nets over a slew or capacitance limit"
+  }
+  if {$hold_slack >= $::env(ECO_HOLD_TARGET) && $setup_slack >= 0.0 && $electrical_left == 0} {
     break
   }
 }

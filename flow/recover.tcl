@@ -55,3 +55,7 @@ release_setting RESET_SPLIT_SPAN 250
 
 # Kept reset nets routed over 800 um get a buf_16 halfway in the ECO
 release_setting RESET_ROUTE_LIMIT 800
+
+# Drivers of nets over a slew or capacitance limit on the extracted wires
+# are upsized in the ECO, and its rounds end only when none is left
+release_setting ECO_ELECTRICAL 1
