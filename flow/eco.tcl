@@ -168,6 +168,11 @@ setting POWER_CAP_MARGIN  10
 # Clock edges are held under the SDC's 0.20 ns with 5% to spare
 setting CLOCK_EDGE_TARGET 0.19
 
+# With CLOCK_EDGE_UPSIZE at 1, the driver of a clock net with pins over the
+# target is upsized before a buffer is put in, and the rounds end only with
+# no clock pin over it
+setting CLOCK_EDGE_UPSIZE 0
+
 # Master, place and nets of every instance before the edits, to find the
 # cells that the edits add, resize or move and the nets they touch
 proc instance_state {inst} {
@@ -329,6 +334,19 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
     dict for {net_name pins} $far_loads {
       set net [get_nets $net_name]
       set driver [get_pins -of_objects $net -filter "direction == output"]
+      # With CLOCK_EDGE_UPSIZE at 1, a driver that has a larger size takes
+      # it first: a buffer halfway left the weak leaf before it driving the
+      # wire to it (0.333 ns at an edge buffer's input in run signoff_05's
+      # second attempt)
+      if {$::env(CLOCK_EDGE_UPSIZE)} {
+        set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        set larger [next_size [[$driver_inst getMaster] getName]]
+        if {$larger ne "" && ![$driver_inst isDoNotTouch] && [string match sg13g2_buf_* $larger]} {
+          $driver_inst swapMaster [[ord::get_db] findMaster $larger]
+          puts "eco: clock edge: [$driver_inst getName] on $net_name upsized to $larger for [llength $pins] pins"
+          continue
+        }
+      }
       lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
       set sum_x 0
       set sum_y 0
@@ -476,9 +494,22 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
   set hold_slack  [worst_slack -min]
   puts [format "eco round %d: setup %.3f ns, hold %.3f ns" $eco_round $setup_slack $hold_slack]
   set electrical_left 0
+  if {$::env(CLOCK_EDGE_UPSIZE)} {
+    set edges_left 0
+    foreach clock_net [sta::find_all_clk_nets] {
+      foreach pin [get_pins -quiet -of_objects $clock_net -filter "direction == input"] {
+        if {[get_property $pin slew_max] > $::env(CLOCK_EDGE_TARGET)} {
+          incr edges_left
+        }
+      }
+    }
+    puts "eco round $eco_round: $edges_left clock pins over $::env(CLOCK_EDGE_TARGET) ns"
+    incr electrical_left $edges_left
+  }
   if {$::env(ECO_ELECTRICAL)} {
-    set electrical_left [llength [electrical_drivers]]
-    puts "eco round $eco_round: $electrical_left drivers of nets over a slew or capacitance limit"
+    set data_left [llength [electrical_drivers]]
+    puts "eco round $eco_round: $data_left drivers of nets over a slew or capacitance limit"
+    incr electrical_left $data_left
   }
   if {$hold_slack >= $::env(ECO_HOLD_TARGET) && $setup_slack >= 0.0 && $electrical_left == 0} {
     break

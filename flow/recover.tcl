@@ -59,3 +59,8 @@ release_setting RESET_ROUTE_LIMIT 800
 # Drivers of nets over a slew or capacitance limit on the extracted wires
 # are upsized in the ECO, and its rounds end only when none is left
 release_setting ECO_ELECTRICAL 1
+
+# Clock nets with pins over 0.19 ns have their driver upsized first, and
+# the ECO runs up to four rounds until no clock pin is over it
+release_setting CLOCK_EDGE_UPSIZE 1
+release_setting ECO_ROUNDS 4
