@@ -15,23 +15,28 @@ pins, pin order, macro placement and supply grid, and the chip floorplan
 does not change between them. The function is defined in the Zeolite-SPOL
 Specification and the ports in the Zeolite-SPOL Interface.
 
-These notes describe release 1.1 of both revisions, a metal-only ECO of
-release 1.0. Its cells, fill cells, their places and the netlist are those
-of release 1.0, so the base layers of both revisions equal release 1.0's
-(the sign-off command's frozen check of runs signoff_04 and
-rfi_signoff_03). Two things changed:
+These notes describe release 1.2 of both revisions, a new layout of each
+from the same RTL and synthesis as releases 1.0 and 1.1, in the same
+floorplan. Its outline, pins, pin order, macro placement and supply grid
+equal release 1.1's (the sign-off command's frozen check of ports, pins,
+pin order and outline, and the project's frozen check of macros and grid,
+in runs signoff_05 and rfi_signoff_04), so the chip's floorplan and grid
+do not change. The base layers change (run recover_01):
 
-- The reset-tree nets longer than 150 um, 168 in the base and 179 in the
-  final revision, were rewired on Metal3 to Metal5 at triple spacing, off
-  Metal1, where they had run beside the cells' pins (run metal_eco_01).
-  The router's coupling estimate then flags one net of each revision
-  instead of two and one. Section 9 lists them.
-- The ``shift`` mode times shift and capture together: ``scan_en`` is free
-  and ``test_mode`` held at 1 (run shift_capture_01). The hand-off SDC and
-  Liberty of that mode now carry ``scan_en``.
+- The SRAM clock pins are fed from higher up the clock tree, 0.40 ns ahead
+  of the registers at the fast corner (about 0.9 ns at slow), so that the
+  macros' hold is met in the tree rather than by delay cells. The read
+  registers of the 512-word SRAMs no longer take a late clock.
+- The scan chains follow the clock tree: the flops of a leaf follow each
+  other. Each chain keeps its scan_in and scan_out pins and its clock
+  domain; the order of the flops in each chain changed (section 6).
+- The clock tree has smaller leaf buffers, the hold repair smaller margins,
+  and cells on paths with setup slack to spare were made smaller after
+  routing, down to +0.15 ns at slow.
+- The reset trees have stronger drivers and repeaters (section 5).
 
-Only the routing and via layers from Metal1 up differ from release 1.0,
-and the outline, pins and supply grid are the same.
+Hand-off views, clock arrivals and the port registers' skew below are those
+of release 1.2.
 
 2 Outline and Pins
 ==================
@@ -72,11 +77,12 @@ counted from the mean clock arrival at the block's registers.
 3 Hand-off Views
 ================
 
-``make metal-eco-views`` and ``make rfi-metal-eco-views`` build the views
-of each revision's release 1.1 from a clean checkout, in
-``build/spol_metal_eco/views/`` and ``build/spol_rfi_metal_eco/views/``, and
-``make signoff`` builds them for both. Release 1.0's views come from
-``make views`` and ``make rfi-views``. Nothing built is committed.
+``make recover-views`` and ``make rfi-recover-views`` build the views of
+each revision's release 1.2 from a clean checkout, in
+``build/spol_recover/views/`` and ``build/spol_rfi_recover/views/``, and
+``make signoff`` builds them for both. Release 1.1's views come from
+``make metal-eco-views`` and ``make rfi-metal-eco-views``, release 1.0's
+from ``make views`` and ``make rfi-views``. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +134,8 @@ the frequency of ``clk``.
 The block balances its two trees inside, with the ``aclk`` tree delayed at
 its root. The chip delivers the two clocks with their edges aligned at the
 pins and budgets the insertion delays below, which are the mean arrivals at
-the registers from the release 1.1 sign-off runs (both modes alike). The
-ECO left the tree's cells as they were and moved some of its wires, which
-changed the base's ``clk`` arrival at slow by 9 ps.
+the registers from the release 1.2 sign-off runs (both modes alike). The
+SRAM clock pins are not registers and arrive about 0.9 ns earlier at slow.
 
 .. list-table::
    :header-rows: 1
@@ -142,25 +147,63 @@ changed the base's ``clk`` arrival at slow by 9 ps.
      - Fast (ns)
      - Run
    * - base, ``clk``
-     - 2.212
-     - 1.444
-     - 0.998
-     - signoff_04
+     - 2.054
+     - 1.350
+     - 0.939
+     - signoff_05
    * - base, ``aclk``
-     - 2.385
-     - 1.480
-     - 1.001
-     - signoff_04
+     - 2.143
+     - 1.345
+     - 0.921
+     - signoff_05
    * - final, ``clk``
-     - 2.118
-     - 1.363
-     - 0.924
-     - rfi_signoff_03
+     - 2.104
+     - 1.381
+     - 0.959
+     - rfi_signoff_04
    * - final, ``aclk``
-     - 2.322
-     - 1.442
-     - 0.974
-     - rfi_signoff_03
+     - 2.159
+     - 1.341
+     - 0.907
+     - rfi_signoff_04
+
+The port budgets count from these means. The neighbouring blocks close
+their timing against the arrivals at the registers behind each port group,
+earliest to latest (``scripts/port_skew.tcl`` on the final layouts with the
+runs' parasitics, mean of early and late arrival, ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Revision and ports
+     - Slow
+     - Typical
+     - Fast
+   * - base, ``sample_*`` (34)
+     - 2.109 to 2.149
+     - 1.355 to 1.381
+     - 0.929 to 0.948
+   * - base, ``result_*`` (138)
+     - 1.840 to 1.990
+     - 1.215 to 1.309
+     - 0.850 to 0.916
+   * - base, AXI4-Lite (110)
+     - 2.140 to 2.147
+     - 1.342 to 1.349
+     - 0.919 to 0.926
+   * - final, ``sample_*``
+     - 2.014 to 2.083
+     - 1.304 to 1.348
+     - 0.901 to 0.931
+   * - final, ``result_*``
+     - 2.046 to 2.193
+     - 1.318 to 1.434
+     - 0.901 to 1.000
+   * - final, AXI4-Lite
+     - 2.155 to 2.165
+     - 1.337 to 1.348
+     - 0.901 to 0.913
 
 Every clock pin inside the block sees a transition of at most 0.20 ns at the
 slow corner (Zeolite-SPOL Specification, section 4.4). The chip must drive
@@ -187,7 +230,9 @@ the reset of every register directly.
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` and ``test_mode`` on the west edge. Fifteen chains hold the
 ``clk`` domain and one the ``aclk`` domain, and none ends on a synchronizer
-stage. The table below gives the chain lengths.
+stage. In release 1.2 each chain follows the clock tree, so the order of
+the flops in a chain differs from release 1.1's; test patterns are made
+from the 1.2 netlist. The table below gives the chain lengths.
 
 .. list-table::
    :header-rows: 1
@@ -220,11 +265,11 @@ The capture protocol is as follows:
    shift out.
 
 ``scan_en`` reaches all 11,497 scan flops (11,975 in the final revision)
-through a buffer tree of 3.5 ns at slow. With the 20 ns budget its paths
-have at least 25.9 ns of setup slack at slow in both revisions (run
-shift_capture_01). ``scan_en`` must not change before a clock edge has
-passed the block's pin, since its hold slack is 0.19 ns at fast with no
-external delay.
+through a buffer tree. With the 20 ns budget its paths
+have at least 25.5 ns of setup slack at slow in both revisions (runs
+signoff_05 and rfi_signoff_04). ``scan_en`` must not change before a clock
+edge has passed the block's pin, since its hold slack is 0.36 ns at fast
+with no external delay.
 
 7 Power
 =======
@@ -240,18 +285,17 @@ The static drop limit is 3% per rail, 36 mV at the nominal 1.2 V, for the
 whole path from the chip's supply to the cells. The block's own drop at the
 power of the sustained workload is given in section 8, and the chip's drop
 up to the TopMetal2 crossings must fit in what remains of the 3%, which is
-at least 2.89% in both revisions.
+at least 2.94% in both revisions.
 
 8 Revisions Compared
 ====================
 
-The figures below come from the whole sign-off runs signoff_04 (base) and
-rfi_signoff_03 (final revision) of release 1.1, from a clean checkout of
-commit 465f87b. Timing is that of the extracted layout with 5% OCV
-derates, setup at slow and hold at fast. Release 1.0's figures are in runs
-signoff_03 and rfi_signoff_02.
-
-The revisions compare as below.
+The figures below come from the whole sign-off runs signoff_05 (base) and
+rfi_signoff_04 (final revision) of release 1.2, from a clean checkout of
+commit ab5cd7c. Timing is that of the extracted layout with 5% OCV
+derates, setup at slow and hold at fast. Release 1.1's figures are in runs
+signoff_04 and rfi_signoff_03, release 1.0's in signoff_03 and
+rfi_signoff_02.
 
 .. list-table::
    :header-rows: 1
@@ -261,32 +305,32 @@ The revisions compare as below.
      - Base
      - Final revision
    * - setup slack, ``func``, slow
-     - +0.299 ns
-     - +0.385 ns
+     - +0.234 ns
+     - +0.158 ns
    * - hold slack, ``func``, fast
-     - +0.089 ns
-     - +0.127 ns
+     - +0.042 ns
+     - +0.052 ns
    * - setup and hold slack, ``shift`` with capture
-     - +24.73 ns, +0.089 ns
-     - +25.30 ns, +0.127 ns
+     - +23.44 ns, +0.042 ns
+     - +24.06 ns, +0.052 ns
    * - setup and hold slack from ``scan_en``
-     - +25.90 ns, +0.19 ns
-     - +26.03 ns, +0.49 ns
+     - +25.57 ns, +0.36 ns
+     - +25.54 ns, +0.55 ns
    * - registers and scan flops
      - 11,497
      - 11,975
    * - placed cells, without fill
-     - 115,278
-     - 115,996
+     - 111,824
+     - 112,733
    * - rows filled at placement
      - 52.04%
      - 53.67%
    * - power at the sustained workload, typical corner
-     - 94.4 mW
-     - 94.8 mW
+     - 91.6 mW
+     - 93.9 mW
    * - static drop per rail, fed every 100 um
-     - 0.102% (1.23 mV)
-     - 0.041% (0.49 mV)
+     - 0.051% (0.61 mV)
+     - 0.045% (0.53 mV)
    * - router, DRC and LVS faults
      - none
      - none
@@ -299,12 +343,11 @@ The revisions compare as below.
   macros are the tightest paths of both revisions.
 - The kit's extra DRC rules and its density rules were not run, as a release
   of this size leaves them out.
-- Noise is judged by no sign-off check. After the ECO the router's own
-  estimate flags one reset-tree net of each revision, ``net21008`` in the
-  base at 0.63 of the supply and ``reset_tree_1901_1_4`` in the final
-  revision at 0.67, each driven by a ``sg13g2_buf_8`` over more than a
-  millimetre. A ``sg13g2_buf_16`` driver clears each by the same estimate,
-  which is a change to the base layers (run metal_eco_01).
+- Noise is judged by no sign-off check. The router's own estimate flags
+  no net of the final revision and two reset-tree nets of the base,
+  ``reset_route29976`` at 0.72 and ``reset_split22721`` at 0.62 of the
+  supply, each routed round SRAMs between pins on either side of them
+  (run signoff_05).
 - Capture is timed at 20 MHz only. At-speed capture is not timed.
 - Glitch power is not counted, and crossings were searched in the
   functional mode only.

@@ -245,6 +245,28 @@ the driver. It was not cured in this release; the README lists it.
 4 Release Layouts
 -----------------
 
+Two clean sign-offs of release 1.2 were stopped before the one that the
+release figures come from (run signoff_05 names it):
+
+- At commit 3d5e6b6 the base gave SIGNOFF FAIL on ``electrical`` alone:
+  the power recovery had made two buffers ``sg13g2_buf_1`` on nets that
+  routing led over 2 mm (344 and 347 fF against 300 fF at slow), and an
+  SRAM data pin reached 0.635 ns against 0.595 ns. Design repair prices
+  wires by their estimate and saw none of it. Commit 399ef7f runs design
+  repair after the recovery and upsizes the drivers of data nets over a
+  limit on the extracted wires, in rounds until none is left. A trial of
+  that ECO on the same routed layout passed the sign-off command's
+  electrical check.
+- At commit 399ef7f the base gave SIGNOFF PASS (30 checks passed, lock
+  applied), but the project's clock-edge check failed: 15 clock pins over
+  0.20 ns at slow, worst 0.333 ns at the input of a clock-edge buffer that
+  the ECO had put halfway along a net whose driver stayed a ``sg13g2_buf_2``
+  leaf. Commit ab5cd7c upsizes such a driver first and runs the ECO's
+  rounds until no clock pin is over 0.19 ns. A trial on the same routed
+  layout left one pin at 0.246 ns after two rounds, because the count of data
+  nets replaced the count of clock pins in the loop's test; the commit mends that, and
+  its first end-to-end run is the release run.
+
 The release layouts are those of ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit 3d5e6b6 (runs
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit ab5cd7c (runs
 signoff_05 and rfi_signoff_04), whose figures are given there.

@@ -12,89 +12,112 @@ outline, pins, macro placement and supply grid.
 
 <img src="doc/images/spol_routed.png" width="480" alt="Routed layout of spol">
 
-The picture shows the routed base revision of release 1.1 (run
-metal_eco_01, drawn by `make readme-picture BUILD=build/spol_metal_eco`): the SRAM macros
-in rows with the logic in the channels between them, the sample and result
-pins on the south edge, and the clock, reset, AXI4-Lite and scan pins on the
-west edge.
+The picture shows the routed base revision of release 1.2 (run
+signoff_05, drawn by `make readme-picture BUILD=build/spol_recover`): the
+SRAM macros in rows with the logic in the channels between them, the sample
+and result pins on the south edge, and the clock, reset, AXI4-Lite and scan
+pins on the west edge.
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1 of both revisions, a metal-only ECO of release 1.0. Its
-cells, fill cells, their places and the netlist equal release 1.0's, so the
-base layers are unchanged. The long reset-tree nets are rewired on Metal3
-to Metal5 at triple spacing (run metal_eco_01), and the scan mode now times
-shift, capture and the scan-enable tree together (run shift_capture_01).
-The figures come from commit 465f87b: one `make signoff` from a clean
-checkout of it, which rebuilt both release 1.0 layouts exactly, applied the
-ECO to each, and ran the sign-off command and the project's own scripts on
-both (runs signoff_04 and rfi_signoff_03), which wrote their figures to
-`runs/signoff.csv`. The release runs (`signoff run ... --release`) of both ECO
-configurations then gave SIGNOFF PASS with nothing open and record 19 of 19
-(runs release_02 and rfi_release_02). Release 1.0's
-figures stay in runs signoff_03, rfi_signoff_02, release_01 and
-rfi_release_01. Records of every run are in
-`runs/`.
+This is release 1.2 of both revisions: each laid out again from the same
+RTL and synthesis as releases 1.0 and 1.1, in the same outline, pins, pin
+order, macro placement and supply grid, so the chip's integration is
+unchanged and the base layers change. The SRAM clock pins are tapped higher
+up the clock tree, so that the macros' hold is met in skew instead of by
+delay cells; the scan chains follow the clock tree; the tree's leaves are
+smaller; the hold repair's margins come from the drift measured between
+stages; cells on paths with setup slack are made smaller after routing,
+down to a floor of +0.15 ns at slow; and the reset trees have stronger
+drivers and repeaters (run recover_01, with the diagnosis of release 1.1).
+The figures come from commit ab5cd7c: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of it, with the locked files
+beside it, which built release 1.0 and 1.1 of both revisions, laid out
+release 1.2 of both and ran the sign-off command and the project's own
+scripts on both (runs signoff_05 and rfi_signoff_04), writing their figures
+to `runs/signoff.csv`. The release runs (`signoff run ... --release`) of both 1.2 configurations followed in the same checkout; section 6 of run signoff_05 gives their outcome. Release 1.1's figures stay in runs
+signoff_04, rfi_signoff_03, release_02 and rfi_release_02, and release
+1.0's in runs signoff_03, rfi_signoff_02, release_01 and rfi_release_01.
+Records of every run are in `runs/`.
 
-| Target | Specification | Base | Final revision |
+| Target | Specification | Base 1.2 (1.1) | Final revision 1.2 (1.1) |
 |---|---|---|---|
-| Core clock, setup at slow corner, 5% OCV, extracted | 7.692 ns, slack >= 0 | +0.299 ns | +0.385 ns |
-| AXI4-Lite clock and port budgets | 15.384 ns, 7.7 ns in and out | met, in the slack above | met, in the slack above |
-| Hold at fast and slow corners | slack >= 0 | +0.089 ns, +0.326 ns | +0.127 ns, +0.362 ns |
-| Scan mode, 20 MHz, shift and capture with `scan_en` free | slack >= 0 | setup +24.73 ns, hold +0.089 ns | setup +25.30 ns, hold +0.127 ns |
-| `scan_en` paths, 40% port budget | slack >= 0 | setup +25.90 ns, hold +0.19 ns | setup +26.03 ns, hold +0.49 ns |
-| Clock edges on every clock pin | 0.20 ns at slow | 0.187 ns worst | 0.170 ns worst |
+| Core clock, setup at slow corner, 5% OCV, extracted | 7.692 ns, slack >= 0 | +0.234 ns (+0.299) | +0.158 ns (+0.385) |
+| Hold at fast and slow corners | slack >= 0 | +0.042, +0.196 ns (+0.089, +0.326) | +0.052, +0.198 ns (+0.127, +0.362) |
+| Scan mode, 20 MHz, shift and capture with `scan_en` free | slack >= 0 | setup +23.44 ns, hold +0.042 ns (+24.73, +0.089) | setup +24.06 ns, hold +0.052 ns (+25.30, +0.127) |
+| `scan_en` paths, 40% port budget | slack >= 0 | setup +25.57 ns, hold +0.36 ns (+25.90, +0.19) | setup +25.54 ns, hold +0.55 ns (+26.03, +0.49) |
+| Clock edges on every clock pin | 0.20 ns at slow | 0.189 ns worst (0.187) | 0.185 ns worst (0.170) |
 | Throughput at the result port | 512 cycles per spectrum, 256 bins per sideband | 512 and 256 | 512 and 256 |
-| Instances | about 105,000 | 93,417 synthesized, 115,278 placed | 96,017 synthesized, 115,996 placed |
 | Utilization at placement | 52% base, at most 56% final | 52.04% | 53.67% of the same rows |
-| Outline | under 7 mm2, near 1.3:1, frozen | 2,919 x 2,245 um, 6.553 mm2 | the same, frozen check passed |
-| Base layers and netlist | equal to release 1.0 | frozen check passed, 474 nets rerouted | frozen check passed, 532 nets rerouted |
-| Static IR drop per rail | 3% | 0.102% at 94.4 mW | 0.041% at 94.8 mW |
+| Outline, pins, macros, grid | equal to release 1.1 | frozen checks passed | frozen checks passed |
+| Hold-cell area | at most half of 1.1's | 10,632 um2, 1,342 cells (42,248, 4,567) | 3,072 um2, 395 cells (38,846, 4,292) |
+| Power at the sustained workload | at least 5% below 1.1's | 91.56 mW, 3.0% below (94.38) | 93.88 mW, 0.9% below (94.76) |
+| Setup floor of the power recovery | stated, at least +0.10 ns | +0.15 ns in the ECO, +0.234 ns signed off | +0.15 ns in the ECO, +0.158 ns signed off |
+| Clock tree | shallower | 12 levels, clk 2.054 ns at slow (13, 2.212) | 13 levels, clk 2.104 ns at slow (13, 2.118) |
+| Static IR drop per rail | 3% | 0.051% (0.102%) | 0.045% (0.041%) |
 | Router DRC, antennas, DRC, LVS | clean | clean | clean |
-| Coverage and mutants | 90%, 85% and 70% | 100%, 27 of 30, 17 of 20 | 100%, 27 of 30, 17 of 20 |
-| Flow against sign-off, 20 worst ends | within 30 ps | within 0.1 ps | within 0.1 ps |
-| Reset nets flagged by the router's coupling estimate | none (no sign-off bar) | 1 net, 0.63 of the supply | 1 net, 0.67 of the supply |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (signoff_04) | SIGNOFF PASS, 29 checks incl. frozen (rfi_signoff_03) |
+| Flow against sign-off, 20 worst ends | within 30 ps | within 0.5 ps | within 0.6 ps |
+| Reset nets flagged by the router's coupling estimate | none | 2 nets, 0.72 and 0.62 (1 net, 0.63) | none (1 net, 0.67) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks incl. lock and frozen (signoff_05) | SIGNOFF PASS, 30 checks incl. lock and frozen (rfi_signoff_04) |
 
 ## Status
 
-Both revisions of release 1.1 are signed off. One `make signoff` from a
-clean checkout gave SIGNOFF PASS for the base's ECO configuration
-`signoff/spol_metal_eco.toml` (run signoff_04) and the final revision's
-`signoff/spol_rfi_metal_eco.toml` (run rfi_signoff_03). Both start from
-their revision's release 1.0 final layout and keep its netlist, base
-layers, clock tree, ports, pins, pin order and outline, which the frozen
-check confirms. The project's own scripts pass on both ECO layouts: the
-four-state reset check on the RTL and the synthesized netlist, scan shift
-through all 16 chains, the clock-edge limit of 0.20 ns at every corner and
-mode, the floorplan and scan targets, the comparison of the flow's slack
-with sign-off's at the 20 worst setup and hold endpoints, shift and
-capture timing at slow and fast (and its must-fail run), and for the final
-revision the frozen check of macros, pins, outline and supply grid against
-the base's floorplan DEF (and its three must-fail copies). The hand-off
-views of both were built from the ECO layouts and read back into an empty
-chip (run views_03), and the integration notes are in
-`doc/integration.rst`. The flow, constraints and RTL that built release
-1.0 are unchanged, and the release 1.0 layouts that `make signoff` rebuilt
-equal release 1.0's DEF for DEF; `make signoff-1.0` signs them off with
-their own configurations, which was not run again for release 1.1. The
-design is one flat level, so the sign-off command's own timing is the flat
-timing of the block.
+Both revisions of release 1.2 give SIGNOFF PASS with the locked limits
+applied: `signoff/spol_recover.toml` (run signoff_05) and
+`signoff/spol_rfi_recover.toml` (run rfi_signoff_04), each frozen against
+its revision's release 1.1 layout for ports, pins, pin order and outline.
+The project's own scripts pass on both 1.2 layouts, but for the base's
+noise estimate: the four-state reset check on the RTL and the netlist, scan
+shift through all 16 chains, the clock-edge limit of 0.20 ns at every
+corner and mode (and its must-fail run), the floorplan and scan targets,
+the comparison of the flow's slack with sign-off's, shift and capture
+timing at slow and fast (and its must-fail run), the frozen check of
+macros, pins, outline and supply grid against release 1.1 (and its three
+must-fail copies), and the hold-cell report. The hand-off views of both
+were built from the 1.2 layouts and read back (run signoff_05, section 4),
+and `doc/integration.rst` gives the new clock arrivals and port register
+skew. `make signoff-1.1` passed from a clean checkout of commit ff26a93
+with the locked files beside it (runs spol_metal_eco and
+spol_rfi_metal_eco, 31 checks each), and rebuilt the release 1.0 and 1.1
+layouts DEF for DEF; the run of commit ab5cd7c rebuilt the 1.0 and 1.1
+layouts of both revisions identically again. The design is one flat level, so the
+sign-off command's own timing is the flat timing of the block.
+
+Against the targets of release 1.2:
+
+- Hold-cell area: met, 10,632 um2 in the base (at most 21,124) and
+  3,072 um2 in the final revision (at most 19,423), from 42,248 and
+  38,846 um2. The SRAM classes fell from 1,261 and 1,205 cells to 21 and
+  none, the scan links from 2,255 and 2,100 to 6 and 1.
+- Power: not met. 91.56 mW in the base (3.0% below 94.38, target
+  89.6) and 93.88 mW in the final revision (0.9% below 94.76, target
+  90.0). Three attempts are recorded in run recover_01: the 1.2 cures
+  together (best base layout 90.84 mW), power recovery on every path with
+  slack (no change: the setup floor ends it), and slower repair slews
+  (91.66 mW, worse). What limits it: the registers (39.8 and 40.6 mW,
+  nearly all their clock pins' internal power) and the macros (20.6 mW)
+  take 64%, which only clock gating in the RTL would reduce; the hold
+  cells took under 1 mW; and in the final revision the tree builder made a
+  deeper tree than in the base (13 levels and 620 upper buffers against 12
+  and 455), which ate the leaves' saving.
+- Reset nets flagged by the router's estimate: met in the final revision
+  (none, where 1.1 had one), not met in the base: `reset_route29976` at
+  0.72 and `reset_split22721` at 0.62 of the supply, each a reset-tree net
+  whose pins lie on either side of SRAMs and whose route goes round them
+  (1.9 and 1.2 mm). `make signoff` therefore ends with a failure at the
+  base's noise check. The reset tree groups its loads by place alone; a
+  repeater along the routed path, or groups that keep to one side of a
+  macro, were not tried. No sign-off check judges noise.
+- Setup floor: the power recovery stops at +0.15 ns at slow; the signed-off
+  slack is +0.234 and +0.158 ns.
+- Every other target of the specification is met as in release 1.1,
+  including utilization (52.04% and 53.67%), throughput, static drop and
+  the 0.20 ns clock edges.
 
 Open, with reasons:
 
-- Noise is judged by no sign-off check. The router's own estimate still
-  flags one reset-tree net of each revision, each driven by a
-  `sg13g2_buf_8` over more than a millimetre: `net21008` in the base at
-  0.63 of the supply (1,169 um) and `reset_tree_1901_1_4` in the final
-  revision at 0.67 (1,883 um, which the rewiring lengthened from 817 um).
-  The estimate counts the driver's holding resistance, and a
-  `sg13g2_buf_16` driver alone clears each. No wiring setting that was
-  tried cleared the base's net. The final revision's net was not flagged
-  at its 1.0 length, so an ECO that bounds a rewired net's detour might
-  clear it, which was not tried. A stronger driver or a repeater halfway
-  along each, and a repeater on the base's reset root net, need a change
-  to the base layers (run metal_eco_01).
+- The power target and the base's reset nets, above.
+- The release runs of release 1.2: see section 6 of run signoff_05.
 - Mutant 103 (104 in the final revision) survives: a START just after a
   drain leaves an item in filter 3, whose extra history write is overwritten
   before any read, and no test reached an output difference. Its proof holds
@@ -102,18 +125,22 @@ Open, with reasons:
   met (27 of 30, 17 of 20).
 - Not run: the kit's extra DRC rules and density rules, which a release of
   this size leaves out; glitch power; crossings in the scan mode; capture
-  at the functional clock rates. 1,552 of 40,190 compare points of the RTL
-  check rest on random cycles.
+  at the functional clock rates; `.ci/run` was not run locally at this
+  commit (its layout step is now the 1.2 base). 1,556 of 40,190 compare
+  points of the RTL check rest on random cycles.
 - The SRAM timing rests on the kit's Liberty views, and `test_mode` is
   untimed in the hand-off models, since both modes hold it by case
   analysis.
 
 ## Building and testing
 
+## Building and testing
+
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, the sign-off command's lock, design, bench, coverage and mutant
-checks, the proofs of the surviving mutants, the flow at full size through
-routing, fill and GDS, the metal ECO of release 1.1, the early sign-off, the floorplan check, the sign-off
+checks, the proofs of the surviving mutants, the release 1.0 flow at full
+size through routing, fill and GDS, the release 1.2 layout of the base, the
+early sign-off, the floorplan check, the sign-off
 command's layout and timing checks on the final layout, and the equivalence
 of both netlists with the RTL. Stages rebuild only when the content of their
 inputs changes.
@@ -127,8 +154,11 @@ make equiv            # synthesized netlist against the RTL
 make views            # GDS, netlist, LEF, Liberty, SPEF and SDC for the chip
 make rfi-final        # the final revision in the base's floorplan DEF
 make metal-eco        # release 1.1: the metal ECO of the base (rfi-metal-eco: final revision)
-make signoff          # release 1.1 of both revisions: ECO, sign-off runs, own scripts and views
+make recover-final    # release 1.2: the base laid out again (rfi-recover-final: final revision)
+make signoff          # release 1.2 of both revisions: layouts, sign-off runs, own scripts and views
+make signoff-1.1      # release 1.1 of both revisions: ECO, sign-off runs, own scripts and views
 make signoff-1.0      # release 1.0 of both revisions, as before the ECO
+make recover-port-skew # clock arrival at the port registers of both 1.2 layouts
 ```
 
 The project needs the installed `signoff` command (version 1.6d), which is
