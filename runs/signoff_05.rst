@@ -202,7 +202,21 @@ and fast: every comparison passed (``VIEWS ... PASS``, 16 lines).
 6 Release Runs
 --------------
 
-After the record, ``signoff run signoff/spol_recover.toml --release`` and
-``signoff run signoff/spol_rfi_recover.toml --release`` were started in the
-same checkout, at six threads each and side by side; they had not ended
-when this record was written.
+After the record, ``signoff run signoff/spol_recover.toml --release`` (run
+release_03) and ``signoff run signoff/spol_rfi_recover.toml --release``
+(run rfi_release_03) were started in the same checkout, at six threads each
+and side by side. The lock check applied (``0 of 5 locked files are
+missing or changed``, ``0 pending rows are not on the locked list``).
+
+Run release_03 gave SIGNOFF PASS with nothing open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 400 s
+    PASS  frozen       4 of 4 items passed, 478 s
+    PASS  clocks       16 of 16 items passed, 693 s
+    PASS  power        4 of 4 items passed, 1072 s
+    PASS  rtl          7 of 7 items passed, 1542 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spol_recover: 31 passed; not applicable: rebuilt, levels, faults
+
+Run rfi_release_03 had not ended when this record was written.
