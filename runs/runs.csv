@@ -70,3 +70,4 @@ recover_01_route800,2026-12-24,3d5e6b6,final,0.277,0.000,0.042,0,,,,"Release 1.2
 signoff_05,2026-12-25,ab5cd7c,signoff,0.234,0.000,0.042,0,0,1668929,111824,"Release 1.2 base: SIGNOFF PASS, 30 passed incl. lock and frozen; own scripts pass but the noise estimate (2 reset nets flagged); hold cells 10,632 um2; 91.56 mW; IR 0.051%"
 rfi_signoff_04,2026-12-25,ab5cd7c,signoff,0.158,0.000,0.052,0,0,,112733,"Release 1.2 final revision: SIGNOFF PASS, 30 passed incl. lock and frozen; every own script passes, no reset net flagged; hold cells 3,072 um2; 93.88 mW; IR 0.045%"
 release_03,2026-12-25,ab5cd7c,signoff,0.234,0.000,0.042,0,0,1668929,111824,"Release bars on spol_recover: SIGNOFF PASS, 31 passed incl. lock (applied) and record 19 of 19"
+rfi_release_03,2026-12-25,ab5cd7c,signoff,0.158,0.000,0.052,0,0,,112733,"Release bars on spol_rfi_recover: SIGNOFF PASS, 31 passed incl. lock (applied) and record 19 of 19"

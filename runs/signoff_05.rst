@@ -219,4 +219,14 @@ Run release_03 gave SIGNOFF PASS with nothing open::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS spol_recover: 31 passed; not applicable: rebuilt, levels, faults
 
-Run rfi_release_03 had not ended when this record was written.
+Run rfi_release_03 gave SIGNOFF PASS with nothing open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 499 s
+    PASS  slack        39 of 39 items passed, 569 s
+    PASS  clocks       16 of 16 items passed, 962 s
+    PASS  power        4 of 4 items passed, 1030 s
+    PASS  rtl          7 of 7 items passed, 2165 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spol_rfi_recover: 31 passed; not applicable: rebuilt, levels, faults
+

@@ -35,7 +35,7 @@ SIGNOFF_FLAGS=--record` from a clean checkout of it, with the locked files
 beside it, which built release 1.0 and 1.1 of both revisions, laid out
 release 1.2 of both and ran the sign-off command and the project's own
 scripts on both (runs signoff_05 and rfi_signoff_04), writing their figures
-to `runs/signoff.csv`. The release run (`signoff run ... --release`) of the base configuration then gave SIGNOFF PASS with nothing open, the lock check applied and record 19 of 19 (run release_03); that of the final revision, run rfi_release_03, is in section 6 of run signoff_05. Release 1.1's figures stay in runs
+to `runs/signoff.csv`. The release runs (`signoff run ... --release`) of both 1.2 configurations then gave SIGNOFF PASS with nothing open, the lock check applied and record 19 of 19 (runs release_03 and rfi_release_03). Release 1.1's figures stay in runs
 signoff_04, rfi_signoff_03, release_02 and rfi_release_02, and release
 1.0's in runs signoff_03, rfi_signoff_02, release_01 and rfi_release_01.
 Records of every run are in `runs/`.
@@ -117,7 +117,6 @@ Against the targets of release 1.2:
 Open, with reasons:
 
 - The power target and the base's reset nets, above.
-- The release runs of release 1.2: see section 6 of run signoff_05.
 - Mutant 103 (104 in the final revision) survives: a START just after a
   drain leaves an item in filter 3, whose extra history write is overwritten
   before any read, and no test reached an output difference. Its proof holds
