@@ -96,8 +96,10 @@ proc cell_area {} {
   return $area
 }
 
-# Kept reset nets routed longer than this (um) get a repeater; 0 is off
+# Kept reset nets routed longer than this (um) get repeaters along their
+# routed path (reset_route.tcl); 0 is off
 setting RESET_ROUTE_LIMIT 0
+source $flow_dir/reset_route.tcl
 
 # Drivers of the data nets over a slew or capacitance limit by the timer on
 # the loaded parasitics: for a capacitance violation the pin's own instance,
@@ -250,74 +252,17 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
     }
   } else {
     # Kept reset nets that routing led far round their span (a net of
-    # 346 um between its pins was routed over 1.8 mm in run recover_01) are
-    # the ones that the router's estimate still flags. With RESET_ROUTE_LIMIT
-    # above 0, each kept net routed longer than that gets a buf_16 halfway
-    # to its far loads in the first round, and both halves are routed again.
-    if {$eco_round == 1 && $::env(RESET_ROUTE_LIMIT) > 0} {
-      set dbu [$block getDbUnitsPerMicron]
-      set long_nets {}
-      foreach net [$block getNets] {
-        if {[$net isDoNotTouch] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"
-            && [[$net getWire] getLength] / double($dbu) > $::env(RESET_ROUTE_LIMIT)} {
-          lappend long_nets $net
-        }
+    # 346 um between its pins was routed over 1.9 mm in run signoff_05) are
+    # the ones that the router's estimate flags. With RESET_ROUTE_LIMIT
+    # above 0, each kept net whose routed path to its farthest load is
+    # longer than that gets buf_16 repeaters along that path
+    # (reset_route.tcl), in every round until none is left.
+    if {$::env(RESET_ROUTE_LIMIT) > 0} {
+      set repeaters 0
+      foreach net [reset_route_long_nets $::env(RESET_ROUTE_LIMIT)] {
+        incr repeaters [reset_route_repeat $net $::env(RESET_ROUTE_LIMIT) sg13g2_buf_16]
       }
-      foreach net $long_nets {
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver $iterm
-          } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
-          }
-        }
-        if {$driver eq "" || [llength $loads] == 0} {
-          continue
-        }
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set far 0
-        foreach iterm $loads {
-          lassign [$iterm getAvgXY] found x y
-          set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
-        }
-        set far_loads {}
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $loads {
-          lassign [$iterm getAvgXY] found x y
-          if {abs($x - $driver_x) + abs($y - $driver_y) >= $far / 2} {
-            lappend far_loads $iterm
-            incr sum_x $x
-            incr sum_y $y
-          }
-        }
-        set x [expr {($driver_x + $sum_x / [llength $far_loads]) / 2.0 / $dbu}]
-        set y [expr {($driver_y + $sum_y / [llength $far_loads]) / 2.0 / $dbu}]
-        set rule [$net getNonDefaultRule]
-        set length [expr {[[$net getWire] getLength] / double($dbu)}]
-        set touched [lmap iterm [$net getITerms] {$iterm getInst}]
-        foreach inst $touched {
-          $inst setDoNotTouch 0
-        }
-        $net setDoNotTouch 0
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_16 \
-                      -load_pins [lmap iterm $far_loads {get_pins [string map {\\ {}} [$iterm getName /]]}] \
-                      -location [list $x $y] -buffer_name reset_route -net_name reset_route]
-        $net setDoNotTouch 1
-        foreach inst $touched {
-          if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-          }
-        }
-        set inst [$block findInst [get_full_name $buffer]]
-        $inst setDoNotTouch 1
-        set output [[$inst findITerm X] getNet]
-        $output setNonDefaultRule $rule
-        $output setDoNotTouch 1
-        puts [format "eco: reset net %s routed over %.0f um: buf_16 %s before %d loads" [$net getName] $length [$inst getName] [llength $far_loads]]
-      }
+      puts "eco: $repeaters repeaters on kept reset nets routed over $::env(RESET_ROUTE_LIMIT) um"
     }
 
     # Clock pins over CLOCK_EDGE_TARGET sit at the far end of long clock
@@ -510,6 +455,16 @@ for {set eco_round 1} {$eco_round <= $::env(ECO_ROUNDS)} {incr eco_round} {
     set data_left [llength [electrical_drivers]]
     puts "eco round $eco_round: $data_left drivers of nets over a slew or capacitance limit"
     incr electrical_left $data_left
+  }
+  if {$::env(RESET_ROUTE_LIMIT) > 0} {
+    set reset_left 0
+    foreach net [reset_route_long_nets $::env(RESET_ROUTE_LIMIT)] {
+      if {[reset_route_repeat $net $::env(RESET_ROUTE_LIMIT) sg13g2_buf_16 1] > 0} {
+        incr reset_left
+      }
+    }
+    puts "eco round $eco_round: $reset_left kept reset nets routed over $::env(RESET_ROUTE_LIMIT) um"
+    incr electrical_left $reset_left
   }
   if {$hold_slack >= $::env(ECO_HOLD_TARGET) && $setup_slack >= 0.0 && $electrical_left == 0} {
     break

@@ -53,8 +53,11 @@ release_setting RESET_STRONG_SPAN 150
 # Far loads of a kept reset net get a buf_16 of their own beyond 250 um
 release_setting RESET_SPLIT_SPAN 250
 
-# Kept reset nets routed over 800 um get a buf_16 halfway in the ECO
-release_setting RESET_ROUTE_LIMIT 800
+# Kept reset nets whose routed path to the farthest load is over 700 um get
+# buf_16 repeaters along that path in the ECO (reset_route.tcl). In run
+# signoff_05 the router's estimate flagged nets routed over 1,122 and
+# 1,896 um and none under 1,100 um; the limit keeps every piece well below.
+release_setting RESET_ROUTE_LIMIT 700
 
 # Drivers of nets over a slew or capacitance limit on the extracted wires
 # are upsized in the ECO, and its rounds end only when none is left
