@@ -37,19 +37,19 @@ spol_recover,bench_bins_per_sideband,256
 spol_recover,bench_cycles_per_spectrum,512
 spol_recover,bench_stream_end_ns,542424
 spol_recover,bench_stream_start_ns,347094
-spol_recover,cell_area_um2,1.66893e+06
+spol_recover,cell_area_um2,1.66905e+06
 spol_recover,core_area_um2,6.43185e+06
 spol_recover,die_area_um2,6.55316e+06
 spol_recover,excepted_endpoints,1932
 spol_recover,exceptions,7
-spol_recover,hold_slack_ns,0.04236
+spol_recover,hold_slack_ns,0.042034
 spol_recover,max_delays_ns,34.6152
 spol_recover,period_ns,7.692
-spol_recover,power_mw,91.5567
-spol_recover,setup_slack_ns,0.233818
+spol_recover,power_mw,91.5644
+spol_recover,setup_slack_ns,0.199297
 spol_recover,synth_cells,93417
 spol_recover,timed_endpoints,62499
-spol_recover,wire_length_um,6.34898e+06
+spol_recover,wire_length_um,6.35073e+06
 spol_rfi,bench_bins_per_sideband,256
 spol_rfi,bench_cycles_per_spectrum,512
 spol_rfi,bench_stream_end_ns,542732
@@ -88,16 +88,16 @@ spol_rfi_recover,bench_bins_per_sideband,256
 spol_rfi_recover,bench_cycles_per_spectrum,512
 spol_rfi_recover,bench_stream_end_ns,542732
 spol_rfi_recover,bench_stream_start_ns,347402
-spol_rfi_recover,cell_area_um2,1.71627e+06
+spol_rfi_recover,cell_area_um2,1.71642e+06
 spol_rfi_recover,core_area_um2,6.43185e+06
 spol_rfi_recover,die_area_um2,6.55316e+06
 spol_rfi_recover,excepted_endpoints,2054
 spol_rfi_recover,exceptions,7
-spol_rfi_recover,hold_slack_ns,0.052261
+spol_rfi_recover,hold_slack_ns,0.052149
 spol_rfi_recover,max_delays_ns,34.6152
 spol_rfi_recover,period_ns,7.692
-spol_rfi_recover,power_mw,93.8803
-spol_rfi_recover,setup_slack_ns,0.158471
+spol_rfi_recover,power_mw,93.9079
+spol_rfi_recover,setup_slack_ns,0.182228
 spol_rfi_recover,synth_cells,96017
 spol_rfi_recover,timed_endpoints,65063
-spol_rfi_recover,wire_length_um,6.41131e+06
+spol_rfi_recover,wire_length_um,6.41136e+06
