@@ -411,10 +411,14 @@ floorplan (run recover_01).
      - Serious
      - The walk starts at the root and runs again after the repeaters;
        buf_16 drivers, splits and repeaters on long kept nets at
-       placement, and a repeater in the ECO on kept nets routed over
-       800 um.
-     - The noise estimate of runs signoff_05 and rfi_signoff_04, which
-       must fail on the release 1.1 layouts.
+       placement; in the ECO, buf_16 repeaters along the routed path of
+       each kept net whose path to its farthest load is over 700 um,
+       placed in rows only (run recover_02), in every round until none is
+       left.
+     - The noise estimate of runs signoff_06 and rfi_signoff_05 (no net
+       flagged in either), which must fail on the release 1.1 layouts;
+       run signoff_05, at commit ab5cd7c with one halfway repeater, left
+       two nets of the base flagged.
    * - R4
      - The release runs of 1.1 reported the lock check as not applicable,
        since no locked files stood beside the checkout where they ran.

@@ -20,8 +20,8 @@ from the same RTL and synthesis as releases 1.0 and 1.1, in the same
 floorplan. Its outline, pins, pin order, macro placement and supply grid
 equal release 1.1's (the sign-off command's frozen check of ports, pins,
 pin order and outline, and the project's frozen check of macros and grid,
-in runs signoff_05 and rfi_signoff_04), so the chip's floorplan and grid
-do not change. The base layers change (run recover_01):
+in runs signoff_06 and rfi_signoff_05), so the chip's floorplan and grid
+do not change. The base layers change (runs recover_01 and recover_02):
 
 - The SRAM clock pins are fed from higher up the clock tree, 0.40 ns ahead
   of the registers at the fast corner (about 0.9 ns at slow), so that the
@@ -33,7 +33,9 @@ do not change. The base layers change (run recover_01):
 - The clock tree has smaller leaf buffers, the hold repair smaller margins,
   and cells on paths with setup slack to spare were made smaller after
   routing, down to +0.15 ns at slow.
-- The reset trees have stronger drivers and repeaters (section 5).
+- The reset trees have stronger drivers, and repeaters along the routed
+  path of long nets. The reset's function and timing at the pins are those
+  of section 5.
 
 Hand-off views, clock arrivals and the port registers' skew below are those
 of release 1.2.
@@ -147,25 +149,25 @@ SRAM clock pins are not registers and arrive about 0.9 ns earlier at slow.
      - Fast (ns)
      - Run
    * - base, ``clk``
-     - 2.054
-     - 1.350
-     - 0.939
-     - signoff_05
+     - 2.056
+     - 1.351
+     - 0.941
+     - signoff_06
    * - base, ``aclk``
      - 2.143
      - 1.345
      - 0.921
-     - signoff_05
+     - signoff_06
    * - final, ``clk``
-     - 2.104
-     - 1.381
-     - 0.959
-     - rfi_signoff_04
+     - 2.103
+     - 1.380
+     - 0.958
+     - rfi_signoff_05
    * - final, ``aclk``
      - 2.159
      - 1.341
      - 0.907
-     - rfi_signoff_04
+     - rfi_signoff_05
 
 The port budgets count from these means. The neighbouring blocks close
 their timing against the arrivals at the registers behind each port group,
@@ -181,25 +183,25 @@ runs' parasitics, mean of early and late arrival, ns):
      - Typical
      - Fast
    * - base, ``sample_*`` (34)
-     - 2.109 to 2.149
-     - 1.355 to 1.381
-     - 0.929 to 0.948
+     - 2.124 to 2.164
+     - 1.369 to 1.396
+     - 0.944 to 0.963
    * - base, ``result_*`` (138)
-     - 1.840 to 1.990
-     - 1.215 to 1.309
-     - 0.850 to 0.916
+     - 1.841 to 1.992
+     - 1.215 to 1.310
+     - 0.850 to 0.917
    * - base, AXI4-Lite (110)
      - 2.140 to 2.147
      - 1.342 to 1.349
      - 0.919 to 0.926
    * - final, ``sample_*``
-     - 2.014 to 2.083
-     - 1.304 to 1.348
-     - 0.901 to 0.931
+     - 2.009 to 2.078
+     - 1.301 to 1.345
+     - 0.899 to 0.929
    * - final, ``result_*``
-     - 2.046 to 2.193
-     - 1.318 to 1.434
-     - 0.901 to 1.000
+     - 2.047 to 2.190
+     - 1.319 to 1.431
+     - 0.901 to 0.997
    * - final, AXI4-Lite
      - 2.155 to 2.165
      - 1.337 to 1.348
@@ -267,8 +269,8 @@ The capture protocol is as follows:
 ``scan_en`` reaches all 11,497 scan flops (11,975 in the final revision)
 through a buffer tree. With the 20 ns budget its paths
 have at least 25.5 ns of setup slack at slow in both revisions (runs
-signoff_05 and rfi_signoff_04). ``scan_en`` must not change before a clock
-edge has passed the block's pin, since its hold slack is 0.36 ns at fast
+signoff_06 and rfi_signoff_05). ``scan_en`` must not change before a clock
+edge has passed the block's pin, since its hold slack is 0.37 ns at fast
 with no external delay.
 
 7 Power
@@ -290,9 +292,9 @@ at least 2.94% in both revisions.
 8 Revisions Compared
 ====================
 
-The figures below come from the whole sign-off runs signoff_05 (base) and
-rfi_signoff_04 (final revision) of release 1.2, from a clean checkout of
-commit ab5cd7c. Timing is that of the extracted layout with 5% OCV
+The figures below come from the whole sign-off runs signoff_06 (base) and
+rfi_signoff_05 (final revision) of release 1.2, from a clean checkout of
+commit 4efabe4. Timing is that of the extracted layout with 5% OCV
 derates, setup at slow and hold at fast. Release 1.1's figures are in runs
 signoff_04 and rfi_signoff_03, release 1.0's in signoff_03 and
 rfi_signoff_02.
@@ -305,23 +307,23 @@ rfi_signoff_02.
      - Base
      - Final revision
    * - setup slack, ``func``, slow
-     - +0.234 ns
-     - +0.158 ns
+     - +0.199 ns
+     - +0.182 ns
    * - hold slack, ``func``, fast
      - +0.042 ns
      - +0.052 ns
    * - setup and hold slack, ``shift`` with capture
-     - +23.44 ns, +0.042 ns
+     - +23.42 ns, +0.042 ns
      - +24.06 ns, +0.052 ns
    * - setup and hold slack from ``scan_en``
-     - +25.57 ns, +0.36 ns
+     - +25.58 ns, +0.37 ns
      - +25.54 ns, +0.55 ns
    * - registers and scan flops
      - 11,497
      - 11,975
    * - placed cells, without fill
-     - 111,824
-     - 112,733
+     - 111,826
+     - 112,737
    * - rows filled at placement
      - 52.04%
      - 53.67%
@@ -329,7 +331,7 @@ rfi_signoff_02.
      - 91.6 mW
      - 93.9 mW
    * - static drop per rail, fed every 100 um
-     - 0.051% (0.61 mV)
+     - 0.051% (0.62 mV)
      - 0.045% (0.53 mV)
    * - router, DRC and LVS faults
      - none
@@ -344,10 +346,7 @@ rfi_signoff_02.
 - The kit's extra DRC rules and its density rules were not run, as a release
   of this size leaves them out.
 - Noise is judged by no sign-off check. The router's own estimate flags
-  no net of the final revision and two reset-tree nets of the base,
-  ``reset_route29976`` at 0.72 and ``reset_split22721`` at 0.62 of the
-  supply, each routed round SRAMs between pins on either side of them
-  (run signoff_05).
+  no net of either revision (runs signoff_06 and rfi_signoff_05).
 - Capture is timed at 20 MHz only. At-speed capture is not timed.
 - Glitch power is not counted, and crossings were searched in the
   functional mode only.
