@@ -391,8 +391,9 @@ floorplan (run recover_01).
        before extraction and 0.01 ns after it, from the drift measured
        between the stages.
      - Run recover_01 (diagnosis, trials, drift); the hold-cell reports of
-       runs signoff_05 and rfi_signoff_04 against the targets of at most
-       21,124 and 19,423 um2.
+       runs signoff_06 and rfi_signoff_05 (as in signoff_05 and
+       rfi_signoff_04) against the targets of at most 21,124 and
+       19,423 um2.
    * - R2
      - Both clock trees had 13 levels and 2.2 to 2.4 ns of latency, and
        took 15.8 and 16.1 mW, a sixth of the power.
@@ -401,9 +402,9 @@ floorplan (run recover_01).
        clock (the SRAM taps give the read paths their time), post-route
        power recovery down to a setup floor of 0.15 ns. Register power
        (42%) needs clock gating in the RTL and is recorded for a later job.
-     - Runs signoff_05 and rfi_signoff_04 (power check and levels) against
-       the 5% target; run recover_01 for the three attempts and what limits
-       the figure.
+     - Runs signoff_06 and rfi_signoff_05 (power check and levels; not
+       met, 3.0% and 0.9%) against the 5% target; run recover_01 for the
+       three attempts and what limits the figure.
    * - R3
      - The router's estimate still flagged one reset-tree net in each
        revision, each a ``sg13g2_buf_8`` over a millimetre, and the tree
@@ -426,5 +427,7 @@ floorplan (run recover_01).
      - The record and release runs of 1.2, and the rebuild of 1.1, run in
        a clean checkout with the locked files beside it; the testbench
        files equal the locked copies.
-     - Runs signoff_05, rfi_signoff_04, release_03 and rfi_release_03 (lock
-       check applied), and the 1.1 rebuild of run signoff_05.
+     - Runs signoff_06, rfi_signoff_05, release_04 and rfi_release_04
+       (lock check applied), as runs signoff_05, rfi_signoff_04,
+       release_03 and rfi_release_03 before them, and the 1.1 rebuilds of
+       runs signoff_05 and signoff_06.

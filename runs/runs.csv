@@ -75,3 +75,5 @@ recover_02_cuts,2026-12-25,4efabe4,final,,,,,,,,"Release 1.2 trial, base: ECO re
 recover_02,2026-12-25,4efabe4,final,0.199,0.000,0.042,0,,,,"Release 1.2 base, ECO reset repeaters along the routed path in rows only: 6 + 2 repeaters, no net flagged by the router's estimate; signoff --only slack,electrical PASS (final revision +0.182 / +0.052 ns, no net flagged)"
 signoff_06,2026-12-25,4efabe4,signoff,0.199,0.000,0.042,0,0,1669048,111826,"Release 1.2 base: SIGNOFF PASS, 30 passed incl. lock and frozen; every own script passes, no reset net flagged; hold cells 10,632 um2; 91.56 mW; IR 0.051%"
 rfi_signoff_05,2026-12-25,4efabe4,signoff,0.182,0.000,0.052,0,0,,112737,"Release 1.2 final revision: SIGNOFF PASS, 30 passed incl. lock and frozen; every own script passes, no reset net flagged; hold cells 3,072 um2; 93.91 mW; IR 0.045%"
+release_04,2026-12-25,4efabe4,signoff,0.199,0.000,0.042,0,0,1669048,111826,"Release bars on spol_recover: SIGNOFF PASS, 31 passed incl. lock (applied) and record 19 of 19"
+rfi_release_04,2026-12-25,4efabe4,signoff,0.182,0.000,0.052,0,0,,112737,"Release bars on spol_rfi_recover: SIGNOFF PASS, 31 passed incl. lock (applied) and record 19 of 19"

@@ -202,3 +202,44 @@ timing, in both modes at slow and fast, flat and as a block: all 16
   the RTL would reduce. The totals of this run are 0.007 and
   0.028 mW above those of signoff_05 and rfi_signoff_04.
 - The base's ECO closed in the last of its four rounds (section 2).
+
+6 Release Runs
+--------------
+
+After the record, ``signoff run signoff/spol_recover.toml --release --out
+build/release/spol_recover`` (run release_04) and the same for
+``signoff/spol_rfi_recover.toml`` (run rfi_release_04) were started in the
+same checkout, at six threads each and side by side, each with its own
+output folder so that the record's folders stayed whole. The lock check
+applied (``0 of 5 locked files are missing or changed``, ``0 pending rows
+are not on the locked list``).
+
+Run release_04 gave SIGNOFF PASS with nothing open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 472 s
+    PASS  frozen       4 of 4 items passed, 525 s
+    PASS  clocks       16 of 16 items passed, 835 s
+    PASS  power        4 of 4 items passed, 1037 s
+    PASS  rtl          7 of 7 items passed, 2385 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spol_recover: 31 passed; not applicable: rebuilt, levels, faults
+
+Run rfi_release_04 gave SIGNOFF PASS with nothing open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 500 s
+    PASS  slack        39 of 39 items passed, 1157 s
+    PASS  power        4 of 4 items passed, 1238 s
+    PASS  clocks       16 of 16 items passed, 2028 s
+    PASS  rtl          7 of 7 items passed, 2667 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spol_rfi_recover: 31 passed; not applicable: rebuilt, levels, faults
+
+7 Continuous Integration
+------------------------
+
+``.ci/run`` ran in another fresh clone of commit 4efabe4, under ``env -i``
+with only ``PATH`` and an empty ``HOME``, at low priority beside the clean
+sign-off: all 12 steps passed (``12 passed, 0 failed``) in 28 minutes,
+including the release 1.2 layout of the base.
