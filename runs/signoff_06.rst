@@ -49,6 +49,14 @@ at fast and +0.196 ns at slow; shift mode setup +23.42 ns at slow; power
 placed cells; frozen
 against release 1.1: ports, pins, pin order and outline equal.
 
+Worst paths in mode ``func`` (the run's ``timing/func`` reports): setup
+at slow +0.199 ns, ``g_filter[1].u_pfb.operand_sample[1][4]`` to
+``g_filter[1].u_pfb.product[1][21]``, a filter-bank multiply; hold at fast
++0.042 ns, ``scan_in[15]`` to the first flop of the aclk chain
+(``u_axil.s_axi_bresp[1]``), then +0.047 ns from ``s_axi_awaddr[4]``;
+hold at slow +0.196 ns, ``s_axi_awaddr[12]`` to
+``u_axil.request_address[12]``.
+
 The ECO put 6 reset repeaters in its first round and 2 in its second, and
 ended in its fourth and last round with no clock pin over 0.19 ns, no net
 over a slew or capacitance limit and no reset net left to cut (ECO setup
@@ -126,6 +134,12 @@ ports, pins, pin order and outline equal to release 1.1. The rebuilt
 release 1.0 and 1.1 layouts equal those of runs rfi_signoff_02 and
 rfi_signoff_03 DEF for DEF (``96e66f0e...`` and ``37db45bd...``), and the
 1.2 layout equals the development layout of run recover_02.
+
+Worst paths in mode ``func``: setup at slow +0.182 ns, ``scan_in[4]`` to
+the head of its chain (``u_sideband.u_separate_x.bin_im[7]``), a port path
+under the scan ports' 40% budget, then +0.240 ns inside the twiddle
+multiplier of ``u_fft_x.u_twiddle2``; hold at fast +0.052 ns,
+``s_axi_awaddr[4]`` to ``u_axil.request_address[4]``.
 
 The ECO put 4 reset repeaters in its first round and 1 in its second, and
 ended in its third round with all its targets met (ECO setup +0.119 ns,
