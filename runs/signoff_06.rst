@@ -257,3 +257,17 @@ Run rfi_release_04 gave SIGNOFF PASS with nothing open::
 with only ``PATH`` and an empty ``HOME``, at low priority beside the clean
 sign-off: all 12 steps passed (``12 passed, 0 failed``) in 28 minutes,
 including the release 1.2 layout of the base.
+
+8 Release 1.1 at This Commit
+----------------------------
+
+After the release runs, ``make signoff-1.1 THREADS=8`` ran in the same
+clean checkout of commit 4efabe4, on the release 1.0 and 1.1 layouts that
+``make signoff`` had rebuilt there DEF for DEF. It built the 1.1 views and
+gave SIGNOFF PASS for ``signoff/spol_metal_eco.toml`` and
+``signoff/spol_rfi_metal_eco.toml`` (31 passed each, lock applied), ran
+the project's own scripts of release 1.1, and ended with ``both revisions
+signed off`` after 69 minutes. Its shift and capture, clock-edge,
+correlation, scan and reset figures equal those of release 1.1 (runs
+signoff_04 and rfi_signoff_03), and its noise estimates name the same nets
+at the same figures on the 1.0 and 1.1 layouts as run signoff_04 does.

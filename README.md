@@ -88,7 +88,8 @@ skew. `make signoff-1.1` passed from a clean checkout of commit ff26a93
 with the locked files beside it (runs spol_metal_eco and
 spol_rfi_metal_eco, 31 checks each), and rebuilt the release 1.0 and 1.1
 layouts DEF for DEF; the run of commit 4efabe4 rebuilt the 1.0 and 1.1
-layouts of both revisions identically again. `.ci/run` passed all 12 of
+layouts of both revisions identically again, and `make signoff-1.1` then
+passed in that clean checkout too (run signoff_06, section 8). `.ci/run` passed all 12 of
 its steps in a fresh clone of commit 4efabe4 with an empty environment and
 HOME, in 28 minutes. The design is one flat level, so the sign-off
 command's own timing is the flat timing of the block.
