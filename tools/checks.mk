@@ -132,8 +132,10 @@ check-clock-slew:
 
 # The same check with every limit at half its value must fail on the slow
 # corner of the functional mode
+CLOCK_SLEW_BAD_MODE ?= func:constraints/spol_func.sdc
+
 check-clock-slew-bad:
 	@if $(MAKE) --no-print-directory check-clock-slew CLOCK_SLEW_SCALE=0.5 CHECKS=$(CHECKS)/clock_slew_bad \
-	    CLOCK_SLEW_CORNERS=slow:slow_1p08V_125C CLOCK_SLEW_MODES=func:constraints/spol_func.sdc > /dev/null 2>&1; then \
+	    CLOCK_SLEW_CORNERS=slow:slow_1p08V_125C CLOCK_SLEW_MODES=$(CLOCK_SLEW_BAD_MODE) > /dev/null 2>&1; then \
 	  echo "clock slew check passed limits at half their value"; exit 1; \
 	else echo "clock slew check failed limits at half their value, as it must"; fi
