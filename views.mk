@@ -7,7 +7,7 @@ VIEWS_WORK   := $(VIEWS_DIR)/work
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
-VIEW_SDCS    := constraints/$(DESIGN)_func.sdc $(VIEW_SHIFT_SDC)
+VIEW_SDCS    := $(FUNC_SDC) $(VIEW_SHIFT_SDC)
 export VIEW_SHIFT_SDC
 
 VIEW_SPEFS  := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef)

@@ -124,6 +124,87 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 global_placement {*}$placement_options
 
 # ---------------------------------------------------------------------------
+# Reset roots
+# ---------------------------------------------------------------------------
+
+# Global placement leaves a reset synchronizer by its pin, since the net to
+# its thousands of loads pulls little until the tree is built. On a period
+# of 6.666 ns the recovery paths from the west edge to the far corner
+# failed. With RESET_ROOT_AT_LOADS at 1, the driver of each reset net and
+# the synchronizer stages behind it move to the row point nearest the
+# centroid of the net's loads, ahead of scan stitching.
+setting RESET_ROOT_AT_LOADS 0
+setting RESET_TREE_MIN_LOADS 64
+if {$::env(RESET_ROOT_AT_LOADS)} {
+  set site_width [expr {round(0.48 * $dbu)}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver ""
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count < $::env(RESET_TREE_MIN_LOADS) || $driver eq "" || [[$driver getMaster] getName] in $::env(TIE_CELLS)} {
+      continue
+    }
+
+    # The driver and the synchronizer stages that feed it
+    set moved [list $driver]
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [[$iterm getNet] getITerms] {
+        set name [string map {\\ {}} [[$source getInst] getName]]
+        if {[$source isOutputSignal] && [regexp {^(.*\.stages)\[} $name -> prefix]} {
+          foreach inst [$block getInsts] {
+            if {[string first "$prefix\[" [string map {\\ {}} [$inst getName]]] == 0 && [lsearch -exact $moved $inst] < 0} {
+              lappend moved $inst
+            }
+          }
+        }
+      }
+    }
+
+    # Nearest row point to the centroid
+    set target_x [expr {$sum_x / $count}]
+    set target_y [expr {$sum_y / $count}]
+    set best 1e30
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set x [expr {min(max($target_x, [$box xMin]), [$box xMax] - 40 * $site_width)}]
+      set distance [expr {abs($x - $target_x) + abs([$box yMin] - $target_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set row_x [expr {[$box xMin] + int(($x - [$box xMin]) / $site_width) * $site_width}]
+        set row_y [$box yMin]
+        set orient [$row getOrient]
+      }
+    }
+    set start_x $row_x
+    foreach inst $moved {
+      $inst setOrient $orient
+      $inst setLocation $row_x $row_y
+      $inst setPlacementStatus PLACED
+      set row_x [expr {$row_x + [[$inst getMaster] getWidth] + 2 * $site_width}]
+    }
+    puts [format "reset root of %s: %d cells moved to (%.1f, %.1f) um, the row point nearest the centroid of %d loads" \
+            [string map {\\ {}} [$net getName]] [llength $moved] [expr {$start_x / double($dbu)}] [expr {$row_y / double($dbu)}] $count]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 

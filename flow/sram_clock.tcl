@@ -21,6 +21,49 @@
 setting SRAM_CLOCK_ADVANCE 0.40
 setting SRAM_CLOCK_TAP_CELL sg13g2_buf_8
 
+# With SRAM_CLOCK_LEAD_512 above 0, the 512-word macros are tapped that far
+# (in ns at the slow corner) ahead of the registers' mean instead, since
+# their reads do not fit one period of the 150 MHz grade. The 256-word
+# macros keep SRAM_CLOCK_ADVANCE.
+setting SRAM_CLOCK_LEAD_512 0
+
+# With SRAM_CLOCK_TAP_SPAN above 0, a tap buffer farther than that (in um)
+# from its macro gets repeaters of SRAM_CLOCK_REPEATER_CELL along the way
+setting SRAM_CLOCK_TAP_SPAN 0
+setting SRAM_CLOCK_REPEATER_CELL sg13g2_buf_16
+set repeaters 0
+
+# With repeaters, a net is judged by its driver's arrival and the
+# repeaters that its pin nearest the macro would need, each taken at
+# SRAM_CLOCK_REPEATER_DELAY (ns at slow)
+setting SRAM_CLOCK_REPEATER_DELAY 0.12
+
+proc nearest_row_point {x y} {
+  set best 1e30
+  set site [expr {round(0.48 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 20 * $site)}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set point [list [expr {[$box xMin] + int(($row_x - [$box xMin]) / $site) * $site}] [$box yMin]]
+    }
+  }
+  return $point
+}
+
+proc tap_repeaters {net iterms} {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set best 1e30
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set best [expr {min($best, abs($x - $pin_x) + abs($y - $pin_y))}]
+  }
+  set distance [expr {$best / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [expr {max(0, int(ceil($distance / $::env(SRAM_CLOCK_TAP_SPAN))) - 1)}]
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -65,22 +108,119 @@ set advance_slow [expr {$::env(SRAM_CLOCK_ADVANCE) * $corner_ratio}]
 puts [format "SRAM clock schedule: %.3f ns at fast, %.3f ns at slow (ratio of mean register arrivals %.2f)" \
         $::env(SRAM_CLOCK_ADVANCE) $advance_slow $corner_ratio]
 
-# Macro clock pins by the leaf net that reaches them
+# ---------------------------------------------------------------------------
+# Branch of the 512-word macros
+# ---------------------------------------------------------------------------
+
+# With SRAM_CLOCK_BRANCH_512 at 1, the 512-word macros leave the tree: a
+# buf_16 beside the tree's root buffer, on the clock port's own net, drives
+# one buf_16 for each macro, and each of those a line of repeaters to its
+# macro. The registers' tree keeps its loads and edges, and the branch
+# shares only the port's wire with it.
+setting SRAM_CLOCK_BRANCH_512 0
+set branch_macros {}
+if {$::env(SRAM_CLOCK_BRANCH_512)} {
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set port_net [$block findNet clk]
+  set root_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set root_buffer [$iterm getInst]
+    }
+  }
+  if {$root_buffer eq ""} {
+    error "SRAM clock branch: no root buffer on the clock port's net"
+  }
+  lassign [$root_buffer getLocation] root_x root_y
+
+  set branch_net [odb::dbNet_create $block sram_clock_branch]
+  $branch_net setSigType CLOCK
+  set branch_buffer [odb::dbInst_create $block $buffer_master sram_clock_branch_buffer]
+  [$branch_buffer findITerm A] connect $port_net
+  [$branch_buffer findITerm X] connect $branch_net
+  $branch_buffer setLocation $root_x $root_y
+  $branch_buffer setPlacementStatus PLACED
+
+  set index 0
+  foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*_512x*" *] {
+    set name [get_full_name $macro]
+    lappend branch_macros $name
+    set head [odb::dbInst_create $block $buffer_master sram_clock_head_$index]
+    set head_net [odb::dbNet_create $block sram_clock_head_$index]
+    $head_net setSigType CLOCK
+    [$head findITerm A] connect $branch_net
+    [$head findITerm X] connect $head_net
+    $head setLocation $root_x $root_y
+    $head setPlacementStatus PLACED
+    incr index
+
+    set pins {}
+    foreach pin [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK || lib_pin_name == B_CLK"] {
+      set iterm [$block findITerm [get_full_name $pin]]
+      set leaf [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $head_net
+      lappend pins $iterm
+      if {$leaf ne "NULL" && [llength [lmap load [$leaf getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]] == 0} {
+        set leaf_driver [driver_iterm $leaf]
+        if {$leaf_driver ne ""} {
+          set leaf_buffer [$leaf_driver getInst]
+          foreach term [$leaf_buffer getITerms] {
+            $term disconnect
+          }
+          odb::dbInst_destroy $leaf_buffer
+        }
+        odb::dbNet_destroy $leaf
+      }
+    }
+
+    # Repeaters on the straight line to the macro, the nearest first
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set distance [expr {(abs($pin_x - $root_x) + abs($pin_y - $root_y)) / double($dbu)}]
+    set pieces [expr {max(1, int(ceil($distance / $::env(SRAM_CLOCK_TAP_SPAN))))}]
+    for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
+      set fraction [expr {double($piece) / $pieces}]
+      set x [expr {($root_x + $fraction * ($pin_x - $root_x)) / double($dbu)}]
+      set y [expr {($root_y + $fraction * ($pin_y - $root_y)) / double($dbu)}]
+      insert_buffer -net [get_nets [$head_net getName]] -buffer_cell sg13g2_buf_16 \
+        -location [list $x $y] -buffer_name sram_clock_repeater -net_name sram_clock_repeater
+      incr repeaters
+    }
+  }
+  estimate_parasitics -placement
+  foreach name $branch_macros {
+    set pin [lindex [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == A_CLK"] 0]
+    puts [format "SRAM clock branch %-58s slow %.3f ns (registers' mean %.3f)" $name [corner_arrival $pin slow] $register_slow]
+  }
+}
+
+# Macro clock pins by the leaf net that reaches them and by their lead;
+# a 512-word macro with a lead of its own gets a tap of its own
 set leaf_pins [dict create]
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  if {[get_full_name $macro] in $branch_macros} {
+    continue
+  }
+  set lead $advance_slow
+  set owner ""
+  if {$::env(SRAM_CLOCK_LEAD_512) > 0 && [string match *_512x* [get_property $macro ref_name]]} {
+    set lead $::env(SRAM_CLOCK_LEAD_512)
+    set owner [get_full_name $macro]
+  }
   foreach pin [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK || lib_pin_name == B_CLK"] {
     set iterm [$block findITerm [get_full_name $pin]]
     if {[$iterm getNet] ne "NULL"} {
-      dict lappend leaf_pins [[$iterm getNet] getName] $iterm
+      dict lappend leaf_pins [list [[$iterm getNet] getName] $lead $owner] $iterm
     }
   }
 }
 
 set tapped 0
 set report {}
-dict for {leaf_name iterms} $leaf_pins {
+dict for {leaf_key iterms} $leaf_pins {
+  lassign $leaf_key leaf_name lead_slow owner
   set pin_slow [corner_arrival [sta_pin [lindex $iterms 0]] slow]
-  set target [expr {$register_slow - $advance_slow}]
+  set target [expr {$register_slow - $lead_slow}]
   if {$pin_slow <= $target} {
     lappend report [list kept [format "SRAM clock tap %-58s none: %.3f ns at slow is early enough" [[lindex $iterms 0] getName /] $pin_slow]]
     continue
@@ -91,6 +231,8 @@ dict for {leaf_name iterms} $leaf_pins {
   # tenth of the advance
   set net [$block findNet $leaf_name]
   set chosen ""
+  set earliest ""
+  set earliest_arrival 1e30
   for {set level 0} {$level < 32} {incr level} {
     set driver [driver_iterm $net]
     if {$driver eq ""} {
@@ -115,10 +257,27 @@ dict for {leaf_name iterms} $leaf_pins {
     }
     set net $input
     set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-    if {$loads < $::env(CTS_CLUSTER_SIZE) && [corner_arrival [sta_pin $upper_driver] slow] <= $target - 0.1 * $advance_slow} {
+    if {$loads >= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    set arrival [corner_arrival [sta_pin $upper_driver] slow]
+    if {$::env(SRAM_CLOCK_TAP_SPAN) > 0} {
+      set arrival [expr {$arrival + $::env(SRAM_CLOCK_REPEATER_DELAY) * [tap_repeaters $net $iterms]}]
+    }
+    if {$arrival <= $target - 0.1 * $lead_slow} {
       set chosen $net
       break
     }
+    if {$arrival < $earliest_arrival} {
+      set earliest $net
+      set earliest_arrival $arrival
+    }
+  }
+
+  # A 512-word macro whose walk found no net early enough takes the
+  # earliest one with room for the tap, since any lead shortens its read
+  if {$chosen eq "" && $earliest ne "" && $lead_slow != $advance_slow} {
+    set chosen $earliest
   }
   if {$chosen eq ""} {
     lappend report [list kept [format "SRAM clock tap %-58s none: no buffered tree net early enough" [[lindex $iterms 0] getName /]]]
@@ -164,6 +323,30 @@ dict for {leaf_name iterms} $leaf_pins {
               -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
               -buffer_name sram_clock_tap -net_name sram_clock_tap]
   incr tapped
+
+  # A tap far from its macro gets a repeater at the row point nearest the
+  # macro's clock pins, since a pin that faces a channel without rows
+  # would otherwise be driven from the far side of the macro, and more
+  # repeaters on the straight line to that one, the nearest first
+  set distance [expr {(abs($pin_x - $tap_x) + abs($pin_y - $tap_y)) / double($dbu)}]
+  if {$::env(SRAM_CLOCK_TAP_SPAN) > 0 && $distance > $::env(SRAM_CLOCK_TAP_SPAN)} {
+    set tap_net [[[$block findInst [get_full_name $cell]] findITerm X] getNet]
+    lassign [nearest_row_point $pin_x $pin_y] last_x last_y
+    insert_buffer -net [get_nets [$tap_net getName]] -buffer_cell $::env(SRAM_CLOCK_REPEATER_CELL) \
+      -location [list [expr {$last_x / double($dbu)}] [expr {$last_y / double($dbu)}]] \
+      -buffer_name sram_clock_repeater -net_name sram_clock_repeater
+    incr repeaters
+    set remaining [expr {(abs($last_x - $tap_x) + abs($last_y - $tap_y)) / double($dbu)}]
+    set pieces [expr {max(1, int(ceil($remaining / $::env(SRAM_CLOCK_TAP_SPAN))))}]
+    for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
+      set fraction [expr {double($piece) / $pieces}]
+      set x [expr {($tap_x + $fraction * ($last_x - $tap_x)) / double($dbu)}]
+      set y [expr {($tap_y + $fraction * ($last_y - $tap_y)) / double($dbu)}]
+      insert_buffer -net [get_nets [$tap_net getName]] -buffer_cell $::env(SRAM_CLOCK_REPEATER_CELL) \
+        -location [list $x $y] -buffer_name sram_clock_repeater -net_name sram_clock_repeater
+      incr repeaters
+    }
+  }
   lappend report [list tapped $iterms $pin_slow $level [$chosen getName]]
 }
 estimate_parasitics -placement
@@ -180,3 +363,6 @@ foreach entry $report {
 }
 puts [format "SRAM clock schedule: %d of %d macro clock nets tapped higher up the tree; registers' mean arrival at slow %.3f ns before, %.3f ns after" \
         $tapped [dict size $leaf_pins] $register_slow [mean_clock_arrival clk slow]]
+if {$::env(SRAM_CLOCK_TAP_SPAN) > 0} {
+  puts [format "SRAM clock schedule: %d repeaters on taps farther than %.0f um from their macro" $repeaters $::env(SRAM_CLOCK_TAP_SPAN)]
+}

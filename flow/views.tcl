@@ -23,7 +23,7 @@ set view_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 # constraints (VIEW_SHIFT_SDC)
 setting VIEW_SHIFT_SDC [file dirname $::env(SDC_FILE)]/${design}_shift.sdc
 set mode_sdc [dict create \
-  func  [file dirname $::env(SDC_FILE)]/${design}_func.sdc \
+  func  $::env(SDC_FILE) \
   shift $::env(VIEW_SHIFT_SDC)]
 
 proc corner_libs {corner} {
