@@ -55,7 +55,11 @@ endef
 # A layout stage reads the common settings, its own script, the other
 # scripts that it sources from flow/ and the functional constraints
 sourced     = $(if $(wildcard $(1)),$(shell sed -n 's|^ *source *\$$flow_dir/\([A-Za-z0-9_]*\.tcl\).*|flow/\1|p' $(1)))
-flow_inputs = flow/config.tcl flow/$(1).tcl $(call sourced,flow/$(1).tcl) $(FUNC_SDC) /opt/signoff/sdc.tcl $(FLOW_SETTINGS_FILE)
+flow_inputs = flow/config.tcl flow/$(1).tcl $(call sourced,flow/$(1).tcl) $(FUNC_SDC) /opt/signoff/sdc.tcl $(FLOW_SETTINGS_FILE) $(FLOW_SETTINGS_INPUTS)
+
+# Files that a release's settings file reads in turn (the grade's reads
+# release 1.2's); empty for releases 1.0 to 1.2
+FLOW_SETTINGS_INPUTS ?=
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -65,12 +69,15 @@ SYNTH_NETLIST := $(BUILD)/1_synth/$(DESIGN).v
 
 synth: $(SYNTH_NETLIST)
 
+# Synthesis reads the functional constraints unless SYNTH_SDC names others
+SYNTH_SDC ?= $(FUNC_SDC)
+
 $(STAMPS)/synth.sha256: FORCE
-	$(call refresh,design.json $(RTL_FILES) $(FUNC_SDC) /opt/signoff/sdc.tcl tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(PDK_ROOT))
+	$(call refresh,design.json $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(PDK_ROOT))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(@D)
-	$(call SYNTH_COMMAND,$(@D)) $(FUNC_SDC) $(RTL_FILES) 2> $(@D)/synth.log || { tail -20 $(@D)/synth.log; exit 1; }
+	$(call SYNTH_COMMAND,$(@D)) $(SYNTH_SDC) $(RTL_FILES) 2> $(@D)/synth.log || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
 
 # Trial synthesis at another data width, on a copy of the RTL
@@ -221,6 +228,7 @@ include holdcells.mk
 include tests/formal/formal.mk
 include eco/metal_eco.mk
 include eco/recover.mk
+include eco/spol_150.mk
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -247,8 +255,8 @@ layout-checks: $(FINAL_DB)
 # ---------------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS := check-tools model-test bench formal final recover-final early check-floorplan check-floorplan-bad layout-checks \
-            equiv equiv-layout
+CI_STEPS := check-tools model-test bench grade-bench formal final recover-final grade-route early check-floorplan \
+            check-floorplan-bad layout-checks equiv equiv-layout
 
 ci:
 	@passed=0; failed=0; \
@@ -278,15 +286,17 @@ power-sources: $(FINAL_DB)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.2 of both revisions from the same checkout: each is laid out
-# again with the settings of flow/recover.tcl and signed off, against its
-# release 1.1 layout, which is built first. Each runs even when the other
-# failed.
+# Release 1.3 from one checkout: release 1.2 of both revisions, each laid
+# out again with the settings of flow/recover.tcl and signed off against its
+# release 1.1 layout, which is built first, and the 150 MHz grade, signed
+# off against the final revision's release 1.2 layout. Each runs even when
+# another failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory recover-signoff || status=1; \
 	$(MAKE) --no-print-directory rfi-recover-signoff || status=1; \
-	if [ $$status -eq 0 ]; then echo "both revisions signed off"; else echo "sign-off failed, see above"; fi; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	if [ $$status -eq 0 ]; then echo "both revisions and the 150 MHz grade signed off"; else echo "sign-off failed, see above"; fi; \
 	exit $$status
 
 # Release 1.1 of both revisions: each release 1.0 layout is rebuilt, rewired
