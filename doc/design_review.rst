@@ -431,3 +431,102 @@ floorplan (run recover_01).
        (lock check applied), as runs signoff_05, rfi_signoff_04,
        release_03 and rfi_release_03 before them, and the 1.1 rebuilds of
        runs signoff_05 and signoff_06.
+
+5 Review of Release 1.2 and the 150 MHz Grade
+=============================================
+
+What landed for release 1.2 was read at commit cde107e (the README, runs
+recover_01, recover_02 and signoff_06, and the picture), and the plan's
+section on the 150 MHz grade was reviewed in the same way as the plan. The
+H items come from the first reading, the S items from the second. The
+grade is laid out from the final revision's netlist in the final
+revision's release 1.2 footprint (run grade_trial_01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The registers' 40.1 mW over about 11,500 flops is the full-rate
+       power of a scan flop's clock pin, so the clock gates would be open
+       in nearly every cycle, and gating by item valid would save nothing.
+     - Minor
+     - None needed: the 116 gates are open in 0.6% to 36.9% of the
+       cycles, most exactly while items flow (35.5% of the workload), and
+       the per-flop figure comes from data and from the clock pin's
+       energy as the power check books it. The README no longer says that
+       gating in the RTL would cut the registers' power.
+     - Run power_diagnosis_01 (``scripts/clock_gate_activity.py`` on the
+       activity of run rfi_signoff_05).
+   * - H2
+     - The base's ECO of release 1.2 met its targets only in its fourth
+       and last round, which leaves no room for a later change.
+     - Minor
+     - The grade's ECO is judged by the same rule: it must end with a
+       round to spare, or its limit is raised with the reason.
+     - The grade's sign-off layout (run grade_signoff_01).
+   * - H3
+     - The channels between the SRAM columns, about 95 um wide, have no
+       placement rows, so a long net in them cannot be buffered.
+     - Minor
+     - Repeaters of the reset nets (run recover_02) and of the grade's
+       SRAM clock taps are placed in rows and legalized there; a net that
+       must climb a channel is cut below and above it.
+     - Runs recover_02 and grade_signoff_01 (clock-edge limit at every
+       corner and mode).
+   * - H4
+     - The macros' 20.6 mW is far below the kit's Liberty: one 2P 512x32
+       read and written every cycle at 130 MHz draws 10.2 mW.
+     - Serious
+     - The power check charges each SRAM access at p x p of the enables'
+       high time. The access rates of the workload and the Liberty's
+       energies give 54.7 mW for the 22 macros at 130 MHz (128.1 mW for
+       the final revision, against 93.9 mW). ``scripts/macro_power.py``
+       stands in for the macro figure, and the check's figure is listed
+       as pending with a ``tool:`` reason. README and integration notes
+       carry the corrected figures.
+     - Run power_diagnosis_01 (the check's 1.3498 mW for one history
+       macro reproduced from p x p, 3.610 mW from p).
+   * - S1
+     - Every added register is a 63.5 um2 scan flop; the plan's 1,500
+       registers take 2.8 points of utilization, which gives 56.5% from
+       the measured 53.67%.
+     - Serious
+     - Cuts chosen from placed timing at 6.666 ns. The trial failed no
+       logic path but the filter bank's pair sums (-0.035 ns) after the
+       tree, and synthesis at 6.666 ns took 55.96% without placing
+       better, so no register was added: the grade's netlist is the final
+       revision's, at 53.67%.
+     - Run grade_trial_01 (trial placement, trial synthesis, failing
+       paths by unit and depth); floorplan check of run
+       grade_signoff_01.
+   * - S2
+     - Macro power below the kit's access energy (H4); the plan's 110 mW
+       scales the wrong figure.
+     - Serious
+     - As H4. The grade's power is reported with the macros taken from
+       their access rates.
+     - Runs power_diagnosis_01 and grade_signoff_01.
+   * - S3
+     - The testbench runs at 7.692 ns unless told otherwise, and the power
+       check needs the workload within 1% of 6.666 ns.
+     - Minor
+     - The grade's design file gives ``clk`` 6.666 ns, which the sign-off
+       command passes to every bench run as ``+period_ns``.
+     - Design and bench checks of ``signoff/spol_150.toml`` ("period_ns
+       is 6.666; the runs applied 6.666 ns"); the grade's power check.
+   * - S4
+     - With a read register setup of 0.34 ns and 5% derate on the
+       divergent clock paths, a lead of 1.2 ns leaves under 0.3 ns for a
+       register tree deeper than 1.16 ns.
+     - Minor
+     - A lead aimed at 1.5 ns. The sideband reorder macros lie 2.2 mm
+       from the root and get 0.8 to 1.0 ns; their read registers take the
+       late clock of release 1.0 on top, up to three more stages.
+     - Read slack of all eight 512-word macros at slow in run
+       grade_signoff_01.

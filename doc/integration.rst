@@ -292,6 +292,18 @@ at least 2.94% in both revisions.
 8 Revisions Compared
 ====================
 
+The power workload loads and reads back the window and calibration memories
+over AXI4-Lite and then streams samples, so the datapath is busy in 35.5% of
+its window. The power check of the sign-off command charges each SRAM access
+at the square of its enable's high time, which understates the macros by
+that factor, so their figure here comes from the workload's access rates
+and the kit's Liberty energies per access (run power_diagnosis_01). A
+sustained stream, busy in every cycle, would take about 153 mW in the
+macros and about 105 mW in the registers at 130 MHz. These are estimates
+from the same activity, not a simulated workload. The static drops in the
+table were computed at the power check's figures, and scale to about
+0.070% and 0.061% at the corrected ones.
+
 The figures below come from the whole sign-off runs signoff_06 (base) and
 rfi_signoff_05 (final revision) of release 1.2, from a clean checkout of
 commit 4efabe4. Timing is that of the extracted layout with 5% OCV
@@ -327,9 +339,13 @@ rfi_signoff_02.
    * - rows filled at placement
      - 52.04%
      - 53.67%
-   * - power at the sustained workload, typical corner
-     - 91.6 mW
-     - 93.9 mW
+   * - power at the workload, typical corner, macros from their access
+       rates (the power check's own figure)
+     - 125.7 mW (91.6 mW)
+     - 128.1 mW (93.9 mW)
+   * - of which SRAM macros, from their access rates (the power check's)
+     - 54.7 mW (20.6 mW)
+     - 54.7 mW (20.5 mW)
    * - static drop per rail, fed every 100 um
      - 0.051% (0.62 mV)
      - 0.045% (0.53 mV)
@@ -348,5 +364,8 @@ rfi_signoff_02.
 - Noise is judged by no sign-off check. The router's own estimate flags
   no net of either revision (runs signoff_06 and rfi_signoff_05).
 - Capture is timed at 20 MHz only. At-speed capture is not timed.
-- Glitch power is not counted, and crossings were searched in the
+- The macros' power is an estimate of the project's own
+  (``scripts/macro_power.py``), since the power check's figure for them is
+  too low by the enables' high time. Glitch power is not counted, and
+  crossings were searched in the
   functional mode only.

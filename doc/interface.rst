@@ -37,7 +37,7 @@ the ``aclk`` domain (port ``s_axi_aclk``), and every other data port is in the
      - in
      - 1
      - 
-     - core clock, 130 MHz
+     - core clock, 130 MHz (150 MHz in the 150 MHz grade)
    * - ``s_axi_aclk``
      - in
      - 1

@@ -949,3 +949,53 @@ were integrated.
 The accepted count of an integration (0 to L) is latched when the drain of
 its totals begins, and it is read with the totals it belongs to. This includes
 the final drain after a stop.
+
+10 150 MHz Grade
+================
+
+10.1 Scope
+----------
+
+The 150 MHz grade is the final revision run from a faster clock, for
+receivers with a wider IF band. ``clk`` runs at 150 MHz (6.666 ns) and
+``aclk`` at 75 MHz (13.332 ns), divided by two from ``clk`` and rising with
+every other ``clk`` edge as in section 4.1. Scan shift stays at 20 MHz.
+Function, register map, ports, result order and the latency from sample to
+result in cycles are those of the final revision, since the grade's netlist
+is the final revision's. Its spectra are 512 cycles apart, so the bins of
+a sideband are 150 MHz / 512 = 293.0 kHz apart.
+
+The grade is a drop-in for the final revision: outline, pins, pin order,
+macro placement and supply grid equal those of the final revision's release
+1.2 layout. Its port budgets are those of section 6 in nanoseconds, so the
+chip's timing at the pins does not change.
+
+10.2 Timing
+-----------
+
+The budgets of section 6 leave 6.436 ns of a 6.666 ns period after setup
+uncertainty. A read of a 512-word macro needs 7.09 ns (1P 512x64) to
+7.24 ns (2P 512x32) at slow with the capturing register's setup, so those
+eight macros take their clock ahead of the registers' mean, and their read
+registers take it late:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Clock offset at slow
+     - Reason
+   * - 512-word macro clock pins
+     - 0.9 to 1.5 ns ahead of the registers' mean
+     - read within one period
+   * - read registers of the 512-word macros
+     - about 0.3 ns behind their leaf
+     - read within one period
+   * - 256-word macro clock pins
+     - about 0.9 ns ahead, as in release 1.2
+     - hold at the macro inputs
+
+The paths into the early macros (address, data, mask and enables) lose the
+lead and keep about 4 ns. Every read stays registered at once, so no
+second read cycle is added and the latency does not change.
