@@ -525,8 +525,12 @@ revision's release 1.2 footprint (run grade_trial_01).
        divergent clock paths, a lead of 1.2 ns leaves under 0.3 ns for a
        register tree deeper than 1.16 ns.
      - Minor
-     - A lead aimed at 1.5 ns. The sideband reorder macros lie 2.2 mm
-       from the root and get 0.8 to 1.0 ns; their read registers take the
-       late clock of release 1.0 on top, up to three more stages.
+     - The offset is split. The macros are tapped about 1.0 ns ahead of
+       the registers' mean (0.65 to 1.08 ns at slow), and their read
+       registers clock 1.2 ns or more after their macro through the late
+       chain of release 1.0, grown by up to three buffers. A lead of
+       1.5 ns from the tree needed nets near its top, and the repeaters
+       from there crossed macro stacks without rows, which broke the
+       clock-edge limit (run grade_trial_01).
      - Read slack of all eight 512-word macros at slow in run
        grade_signoff_01.

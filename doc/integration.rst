@@ -353,8 +353,69 @@ rfi_signoff_02.
      - none
      - none
 
-9 Estimated or Not Checked
-==========================
+9 150 MHz Grade
+===============
+
+The 150 MHz grade of the final revision takes ``clk`` at 150 MHz (6.666 ns)
+and ``s_axi_aclk`` at 75 MHz (13.332 ns), divided by two from ``clk`` and in
+phase with it as in section 4, with scan shift at 20 MHz. Its outline,
+pins, pin order, macro placement and supply grid equal those of the final
+revision's release 1.2 layout (the sign-off command's frozen check of
+ports, pins, pin order and outline, and the project's frozen check of
+macros and grid, run grade_signoff_01), so it drops into the same place in
+the chip with the same grid. The netlist, register map and latency in
+cycles are the final revision's.
+
+The port budgets stay in nanoseconds: 3.1 ns for ``sample_*``, 3.5 ns for
+``result_*`` and 7.7 ns for the AXI4-Lite ports, counted from the mean
+register arrivals below. The SRAM clocks differ from release 1.2: the
+512-word macros take their clock 0.6 to 1.1 ns ahead of the registers'
+mean at slow, and their read registers 1.2 ns or more after their macro,
+which does not concern the chip. The figures come from run
+grade_signoff_01:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - mean register arrival, ``clk`` (ns)
+     - 2.117
+     - 1.388
+     - 0.963
+   * - mean register arrival, ``aclk`` (ns)
+     - 2.130
+     - 1.337
+     - 0.911
+   * - ``sample_*`` registers (ns)
+     - 2.006 to 2.038
+     - 1.315 to 1.333
+     - 0.911 to 0.928
+   * - ``result_*`` registers (ns)
+     - 1.976 to 2.146
+     - 1.296 to 1.412
+     - 0.900 to 0.984
+   * - AXI4-Lite registers (ns)
+     - 2.128 to 2.133
+     - 1.334 to 1.340
+     - 0.905 to 0.914
+
+The grade's power at the workload is 149.3 mW at the typical corner, with
+the SRAMs taken from their access rates (63.1 mW), against 109.9 mW in the
+power check's own figure. A sustained stream, busy in every cycle, would
+take about 177 mW in the SRAMs. The static drop at the check's power is
+0.090% (1.08 mV) per rail, about 0.12% at the corrected power, fed as in
+section 7. Its hand-off views (GDS, LEF, Liberty for both modes at three
+corners, netlist, SPEF and SDC) are built by ``make grade-views`` and were
+read back: at every read-back corner and mode the models' port timing is
+within 5.1 ps of the flat timing on the pessimistic side and 0.1 ps on the
+optimistic side, and the abstract's 321 pins equal the DEF's.
+
+10 Estimated or Not Checked
+===========================
 
 - The SRAM timing rests on the kit's SRAM Liberty views, which have no
   silicon correlation in this project. The read paths of the 512-word

@@ -977,25 +977,27 @@ The budgets of section 6 leave 6.436 ns of a 6.666 ns period after setup
 uncertainty. A read of a 512-word macro needs 7.09 ns (1P 512x64) to
 7.24 ns (2P 512x32) at slow with the capturing register's setup, so those
 eight macros take their clock ahead of the registers' mean, and their read
-registers take it late:
+registers take it late, so that each read has about 1.2 ns more than a
+period. The table gives the offsets at slow:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Path
+   * - Pins
      - Clock offset at slow
      - Reason
    * - 512-word macro clock pins
-     - 0.9 to 1.5 ns ahead of the registers' mean
+     - 0.6 to 1.1 ns ahead of the registers' mean
      - read within one period
    * - read registers of the 512-word macros
-     - about 0.3 ns behind their leaf
+     - 1.2 ns or more after their macro
      - read within one period
    * - 256-word macro clock pins
      - about 0.9 ns ahead, as in release 1.2
      - hold at the macro inputs
 
 The paths into the early macros (address, data, mask and enables) lose the
-lead and keep about 4 ns. Every read stays registered at once, so no
-second read cycle is added and the latency does not change.
+lead, and the paths from the late read registers the delay. Every read
+stays registered at once, so no second read cycle is added and the latency
+in cycles does not change.

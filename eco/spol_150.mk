@@ -124,4 +124,16 @@ signoff-150: grade-signoff
 .PHONY: grade-port-skew
 
 grade-port-skew:
-	SDC_FILE=$(abspath $(GRADE_SDC)) $(call recover_port_skew,$(GRADE_BUILD),spol_150)
+	export SDC_FILE=$(abspath $(GRADE_SDC)); $(call recover_port_skew,$(GRADE_BUILD),spol_150)
+
+# Clock arrival, edge, levels and read and input slack of the 512-word
+# SRAMs at slow, with the sign-off run's parasitics
+.PHONY: grade-sram-schedule
+
+grade-sram-schedule:
+	SDC_FILE=$(abspath $(GRADE_SDC)) SCHEDULE_LAYOUT=$(abspath $(GRADE_BUILD))/final/$(DESIGN).def \
+	SCHEDULE_SPEF=$(abspath $(GRADE_RUN))/parasitics/slow_1p08V_125C.spef \
+	SCHEDULE_REPORT=$(abspath $(GRADE_BUILD))/final/sram_schedule.rpt \
+	  $(call LAYOUT_COMMAND,$(GRADE_BUILD)/final/sram_schedule.log) scripts/sram_schedule.tcl > /dev/null \
+	  || { grep -h 'SRAM SCHEDULE FAIL\|Error\|ERROR' $(GRADE_BUILD)/final/sram_schedule.log; exit 1; }
+	cat $(GRADE_BUILD)/final/sram_schedule.rpt

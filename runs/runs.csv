@@ -77,3 +77,8 @@ signoff_06,2026-12-25,4efabe4,signoff,0.199,0.000,0.042,0,0,1669048,111826,"Rele
 rfi_signoff_05,2026-12-25,4efabe4,signoff,0.182,0.000,0.052,0,0,,112737,"Release 1.2 final revision: SIGNOFF PASS, 30 passed incl. lock and frozen; every own script passes, no reset net flagged; hold cells 3,072 um2; 93.91 mW; IR 0.045%"
 release_04,2026-12-25,4efabe4,signoff,0.199,0.000,0.042,0,0,1669048,111826,"Release bars on spol_recover: SIGNOFF PASS, 31 passed incl. lock (applied) and record 19 of 19"
 rfi_release_04,2026-12-25,4efabe4,signoff,0.182,0.000,0.052,0,0,,112737,"Release bars on spol_rfi_recover: SIGNOFF PASS, 31 passed incl. lock (applied) and record 19 of 19"
+power_diagnosis_01,2026-12-25,4efabe4,power,,,,,,,,"Power check of rfi_signoff_05 read against the Liberty: SRAM access at p x p of the enables' high time, 20.55 mW where the access rates give 54.70 mW; clock gates open 35% of the cycles"
+spol_150_trial,2026-12-25,fe0b7a9,cts,-0.195,-6.900,0.036,,,,96039,"Released final-revision netlist at 6.666 ns after the tree: 64 of 66 failing ends are 512-word reads, two pair sums at -0.035 ns; 53.67% at placement"
+spol_150_synth666,2026-12-25,fe0b7a9,cts,-1.026,-15.486,0.031,,,1473585,101695,"Trial synthesis at 6.666 ns: 5,656 more cells, 55.96% at placement, reset recovery and combiner enables fail after the tree"
+spol_150_a14,2026-12-25,842b030,final,0.173,0.000,0.053,0,0,,,"Grade, attempt 14 of grade_trial_01: reset roots at loads, 512-word SRAMs tapped 1.0 ns early with repeaters every 450 um, read registers late; ECO in 2 of 4 rounds"
+grade_signoff_01,2026-12-25,a69bf96,signoff,0.173,0.000,0.053,0,0,1737373,114899,"150 MHz grade: SIGNOFF PASS, 30 passed incl. lock and frozen; every own script passes; 109.89 mW by the check, 149.3 mW with SRAMs from their access rates; IR 0.090%"

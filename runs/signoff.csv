@@ -16,6 +16,23 @@ spol,setup_slack_ns,0.301863
 spol,synth_cells,93417
 spol,timed_endpoints,50906
 spol,wire_length_um,6.34478e+06
+spol_150,bench_bins_per_sideband,256
+spol_150,bench_cycles_per_spectrum,512
+spol_150,bench_stream_end_ns,470340
+spol_150,bench_stream_start_ns,301063
+spol_150,cell_area_um2,1.73737e+06
+spol_150,core_area_um2,6.43185e+06
+spol_150,die_area_um2,6.55316e+06
+spol_150,excepted_endpoints,2054
+spol_150,exceptions,7
+spol_150,hold_slack_ns,0.053163
+spol_150,max_delays_ns,33.9996
+spol_150,period_ns,6.666
+spol_150,power_mw,109.894
+spol_150,setup_slack_ns,0.1731
+spol_150,synth_cells,96017
+spol_150,timed_endpoints,65063
+spol_150,wire_length_um,6.44e+06
 spol_metal_eco,bench_bins_per_sideband,256
 spol_metal_eco,bench_cycles_per_spectrum,512
 spol_metal_eco,bench_stream_end_ns,542424
