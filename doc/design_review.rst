@@ -401,7 +401,8 @@ floorplan (run recover_01).
      - Leaves of ``sg13g2_buf_2`` where the slew aim allows, no late read
        clock (the SRAM taps give the read paths their time), post-route
        power recovery down to a setup floor of 0.15 ns. Register power
-       (42%) needs clock gating in the RTL and is recorded for a later job.
+       (42%) was put down to clock gating; H1 in section 5 finds the
+       gates already closed in every idle cycle.
      - Runs signoff_06 and rfi_signoff_05 (power check and levels; not
        met, 3.0% and 0.9%) against the 5% target; run recover_01 for the
        three attempts and what limits the figure.
@@ -467,9 +468,11 @@ revision's release 1.2 footprint (run grade_trial_01).
      - The base's ECO of release 1.2 met its targets only in its fourth
        and last round, which leaves no room for a later change.
      - Minor
-     - The grade's ECO is judged by the same rule: it must end with a
-       round to spare, or its limit is raised with the reason.
-     - The grade's sign-off layout (run grade_signoff_01).
+     - The grade's ECO is held to the same rule: it must end with a
+       round to spare, or its limit is raised with the reason. The base's
+       1.2 layout is kept as released.
+     - Run grade_signoff_01: the grade's ECO ended in round 2 of 4, after
+       attempts that took all four rounds (run grade_trial_01).
    * - H3
      - The channels between the SRAM columns, about 95 um wide, have no
        placement rows, so a long net in them cannot be buffered.

@@ -285,7 +285,7 @@ a wider pitch raises the drop inside the block.
 
 The static drop limit is 3% per rail, 36 mV at the nominal 1.2 V, for the
 whole path from the chip's supply to the cells. The block's own drop at the
-power of the sustained workload is given in section 8, and the chip's drop
+power of the workload is given in section 8, and the chip's drop
 up to the TopMetal2 crossings must fit in what remains of the 3%, which is
 at least 2.94% in both revisions.
 

@@ -864,7 +864,7 @@ macros, and TopMetal1 straps that carry the supply pins of the block.
 TopMetal2 is left to the chip. The supply is fed at the TopMetal1 points where
 the chip's TopMetal2 straps cross, as the Zeolite-SPOL Integration Notes
 state. The static drop is held to 3% per rail, judged at the power of the
-sustained workload.
+workload that the testbench runs.
 
 The clock trees are built from the west-edge ``clk`` and ``s_axi_aclk`` pins
 with a cluster size of 8, the kit's fanout limit. The macro clock pins are on
