@@ -8,7 +8,9 @@ forms I, Q, U and V, and integrates them in eight 32-bit planes that software
 controls over AXI4-Lite. The block `spol` is one flat level in IHP SG13G2 at
 130 MHz, with 22 SRAM macros. It comes in two revisions: the base revision,
 and the final revision with RFI blanking, laid out in the base's frozen
-outline, pins, macro placement and supply grid.
+outline, pins, macro placement and supply grid. The final revision also
+comes in a 150 MHz grade, a drop-in in the same footprint for receivers with
+a wider IF band.
 
 <img src="doc/images/spol_routed.png" width="480" alt="Routed layout of spol">
 
@@ -16,7 +18,70 @@ The picture shows the routed base revision of release 1.2 (run
 signoff_06, drawn by `make readme-picture BUILD=build/spol_recover`): the
 SRAM macros in rows with the logic in the channels between them, the sample
 and result pins on the south edge, and the clock, reset, AXI4-Lite and scan
-pins on the west edge.
+pins on the west edge. The 150 MHz grade's layout is in
+`doc/images/spol_150_routed.png`.
+
+## Release 1.3
+
+Release 1.3 is release 1.2 of both revisions, unchanged, and the 150 MHz
+grade of the final revision. The grade runs `clk` at 6.666 ns and `aclk`
+at 13.332 ns with the final revision's netlist, function, register map,
+testbench and latency in cycles, and is laid out in the final revision's
+release 1.2 footprint: outline, pins, pin order, macro placement and supply
+grid are equal. It is signed off against its own locked limits
+(`signoff/spol_150.toml`). How it was cut and clocked is in run
+grade_trial_01, and its sign-off in run grade_signoff_01.
+
+The grade's figures come from commit a69bf96: `make grade-signoff
+SIGNOFF_FLAGS=--record` in a checkout of it with the locked files beside
+it (run grade_signoff_01), which rebuilt the final revision's release 1.0,
+1.1 and 1.2 layouts DEF for DEF, laid out the grade, built and read back
+its views, and ran the sign-off command and every project script on it.
+A `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+a69bf96 with the locked files beside it then signed off release 1.2 of
+both revisions and the grade in one run, with the same figures, and
+rebuilt every release 1.0, 1.1 and 1.2 layout DEF for DEF (run
+signoff_07). Later commits add records,
+documents and report scripts only.
+
+| Target | Specification | 150 MHz grade | Final revision 1.2 at 130 MHz |
+|---|---|---|---|
+| Core clock, setup at slow corner, 5% OCV, extracted | 6.666 ns (7.692 ns), slack >= 0 | +0.173 ns | +0.182 ns |
+| Hold at fast and slow corners | slack >= 0 | +0.053, +0.209 ns | +0.052, +0.198 ns |
+| Scan mode, 20 MHz, shift and capture with `scan_en` free | slack >= 0 | setup +24.14 ns, hold +0.053 ns | setup +24.06 ns, hold +0.052 ns |
+| Port budgets | 3.1, 3.5 and 7.7 ns | met | met |
+| Throughput at the result port | 512 cycles per spectrum, 256 bins per sideband | 512 and 256 | 512 and 256 |
+| Clock edges on every clock pin, every corner and mode | 0.20 ns at slow | 0.185 ns worst | 0.179 ns worst |
+| Utilization at placement | at most 56% of the frozen rows | 53.67% | 53.67% |
+| Outline, pins, pin order, macros, grid | equal to the final revision's 1.2 layout | frozen checks passed | (reference) |
+| SRAM reads, 512-word macros, at slow | slack >= 0 | +0.205 to +0.527 ns | +0.182 ns or more |
+| ECO rounds | one to spare | 2 of 4 | 3 of 4 |
+| Power at the workload, typical corner | reported | 149.3 mW (check: 109.9) | 128.1 mW (check: 93.9) |
+| Static IR drop per rail | 3% | 0.090% at the check's power | 0.045% |
+| Hold-cell area | reported | 4,264 um2, 560 cells | 3,072 um2, 395 cells |
+| Router DRC, antennas, DRC, LVS | clean | clean | clean |
+| Flow against sign-off, 20 worst ends | within 30 ps | within 0.1 ps | within 0.4 ps |
+| Reset nets flagged by the router's coupling estimate | none | none | none |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks incl. lock and frozen (grade_signoff_01) | SIGNOFF PASS (rfi_signoff_05) |
+
+The grade needs no new registers. A trial placement of the released netlist
+at 6.666 ns failed only the 512-word reads and two pair sums of the filter
+banks after the clock tree, and synthesis at 6.666 ns took 55.96% of the
+rows without placing better (run grade_trial_01), so the grade keeps the
+final revision's netlist and closes in the layout: the reset synchronizers
+stand at the centroid of their loads, and the 512-word SRAMs take their
+clock 0.6 to 1.1 ns ahead of the registers while their read registers take
+it 1.2 ns after their macro. The RTL cuts that the plan names were
+therefore not made; should a later layout show a unit short, its cut goes
+in as a patch on the final revision's RTL copy.
+
+The power figures in brackets are the sign-off command's own. Its power
+check charges each SRAM access at the square of the enable's high time,
+which understates the macros wherever the workload idles (run
+power_diagnosis_01), so the figures outside brackets take the macros from
+their access rates and the kit's Liberty energies per access
+(`scripts/macro_power.py`). The check's macro figure stays listed as pending
+with a `tool:` reason in `signoff/pending`.
 
 ## Release 1.2
 
@@ -58,7 +123,7 @@ release_01 and rfi_release_01. Records of every run are in `runs/`.
 | Utilization at placement | 52% base, at most 56% final | 52.04% | 53.67% of the same rows |
 | Outline, pins, macros, grid | equal to release 1.1 | frozen checks passed | frozen checks passed |
 | Hold-cell area | at most half of 1.1's | 10,632 um2, 1,342 cells (42,248, 4,567) | 3,072 um2, 395 cells (38,846, 4,292) |
-| Power at the sustained workload | at least 5% below 1.1's | 91.56 mW, 3.0% below (94.38) | 93.91 mW, 0.9% below (94.76) |
+| Power at the workload, power check | at least 5% below 1.1's | 91.56 mW, 3.0% below (94.38) | 93.91 mW, 0.9% below (94.76) |
 | Setup floor of the power recovery | stated, at least +0.10 ns | +0.15 ns in the ECO, +0.199 ns signed off | +0.15 ns in the ECO, +0.182 ns signed off |
 | Clock tree | shallower | 12 levels, clk 2.056 ns at slow (13, 2.212) | 13 levels, clk 2.103 ns at slow (13, 2.118) |
 | Static IR drop per rail | 3% | 0.051% (0.102%) | 0.045% (0.041%) |
@@ -69,82 +134,66 @@ release_01 and rfi_release_01. Records of every run are in `runs/`.
 
 ## Status
 
-Both revisions of release 1.2 give SIGNOFF PASS with the locked limits
-applied: `signoff/spol_recover.toml` (run signoff_06) and
-`signoff/spol_rfi_recover.toml` (run rfi_signoff_05), each frozen against
-its revision's release 1.1 layout for ports, pins, pin order and outline.
-The project's own scripts pass on both 1.2 layouts: the router's noise
-estimate (no reset net flagged, and it fails on the release 1.1
-layouts), the four-state reset check on the RTL and the netlist, scan
-shift through all 16 chains, the clock-edge limit of 0.20 ns at every
-corner and mode (and its must-fail run), the floorplan and scan targets,
-the comparison of the flow's slack with sign-off's, shift and capture
-timing at slow and fast (and its must-fail run), the frozen check of
-macros, pins, outline and supply grid against release 1.1 (and its three
-must-fail copies), and the hold-cell report. The hand-off views of both
-were built from the 1.2 layouts and read back (run signoff_06, section 4),
-and `doc/integration.rst` gives the new clock arrivals and port register
-skew. `make signoff-1.1` passed from a clean checkout of commit ff26a93
-with the locked files beside it (runs spol_metal_eco and
-spol_rfi_metal_eco, 31 checks each), and rebuilt the release 1.0 and 1.1
-layouts DEF for DEF; the run of commit 4efabe4 rebuilt the 1.0 and 1.1
-layouts of both revisions identically again, and `make signoff-1.1` then
-passed in that clean checkout too (run signoff_06, section 8). `.ci/run` passed all 12 of
-its steps in a fresh clone of commit 4efabe4 with an empty environment and
-HOME, in 28 minutes. The design is one flat level, so the sign-off
-command's own timing is the flat timing of the block.
+Closed:
 
-Against the targets of release 1.2:
-
-- Hold-cell area: met, 10,632 um2 in the base (at most 21,124) and
-  3,072 um2 in the final revision (at most 19,423), from 42,248 and
-  38,846 um2. The SRAM classes fell from 1,261 and 1,205 cells to 21 and
-  none, the scan links from 2,255 and 2,100 to 6 and 1.
-- Power: not met. 91.56 mW in the base (3.0% below 94.38, target
-  89.6) and 93.91 mW in the final revision (0.9% below 94.76, target
-  90.0). Three attempts are recorded in run recover_01: the 1.2 cures
-  together (best base layout 90.84 mW), power recovery on every path with
-  slack (no change: the setup floor ends it), and slower repair slews
-  (91.66 mW, worse). What limits it: the registers (39.8 and 40.6 mW,
-  nearly all their clock pins' internal power) and the macros (20.6 mW)
-  take 64%, which only clock gating in the RTL would reduce; the hold
-  cells took under 1 mW; and in the final revision the tree builder made a
-  deeper tree than in the base (13 levels and 620 upper buffers against 12
-  and 455), which ate the leaves' saving.
-- Reset nets flagged by the router's estimate: met, none in either
-  revision (release 1.1 had one in each). Commit 4efabe4 puts buf_16
-  repeaters along the routed path of each kept reset net whose path to its
-  farthest load is over 700 um, in placement rows only, in every ECO round
-  (run recover_02); the two nets that run signoff_05 left flagged in the
-  base were each routed round SRAMs, and the repeater that the earlier
-  step put halfway between driver and loads had been legalized beside the
-  driver. Nets that climb a channel between SRAMs without placement rows
-  cannot be cut there; the longest kept reset net is now 1,181 um in the
-  base (1,896 um before). No sign-off check judges noise.
-- Setup floor: the power recovery stops at +0.15 ns at slow; the signed-off
-  slack is +0.199 and +0.182 ns.
-- Every other target of the specification is met as in release 1.1,
-  including utilization (52.04% and 53.67%), throughput, static drop and
-  the 0.20 ns clock edges.
+- The 150 MHz grade gives SIGNOFF PASS with the locked limits applied
+  (`signoff/spol_150.toml`, run grade_signoff_01), frozen against the final
+  revision's release 1.2 layout for ports, pins, pin order and outline, and
+  every project script passes on it: the four-state reset check on the RTL
+  and the netlist, scan shift through all 16 chains, the clock-edge limit
+  of 0.20 ns at every corner and mode (and its must-fail run), the
+  comparison of the flow's slack with sign-off's, the floorplan and scan
+  targets, shift and capture at slow and fast (and its must-fail run), the
+  frozen check of macros, pins, outline and grid (and its three must-fail
+  copies), the noise estimate (no net flagged; it fails on the release 1.1
+  layout, as it must) and the hold-cell report. Its views were built and
+  read back. Its ECO ended in round 2 of 4.
+- Both revisions of release 1.2 give SIGNOFF PASS with the locked limits
+  applied: `signoff/spol_recover.toml` (run signoff_06) and
+  `signoff/spol_rfi_recover.toml` (run rfi_signoff_05), each frozen against
+  its revision's release 1.1 layout, with every project script passing,
+  as recorded in run signoff_06. Their layouts are unchanged in release
+  1.3: the flow options that the grade added are off for them, and both
+  1.2 layouts and the final revision's 1.0 and 1.1 layouts were rebuilt DEF
+  for DEF equal to those of commit 4efabe4. `make signoff-1.1` passed in a
+  clean checkout of commit 4efabe4 (run signoff_06, section 8).
+- The macros' power is explained (run power_diagnosis_01). The power check
+  charges each SRAM access at the square of its enable's high time, 20.55
+  mW for the final revision's 22 macros where their access rates and the
+  Liberty's energies give 54.70 mW, so release 1.2 draws about 125.7 mW
+  (base) and 128.1 mW (final revision) at the workload, not 91.6 and
+  93.9 mW, and the grade 149.3 mW. The workload is busy in 35.5% of its
+  window; a sustained stream would take about 153 mW in the macros at
+  130 MHz. The clock gates are open in at most 36.9% of the cycles, as
+  items flow, so gating by item valid has nothing left to save behind
+  them.
+- `.ci/run` passed all 14 of its steps, among them the grade's testbench,
+  coverage and mutants at 6.666 ns and its flow through detailed routing,
+  in a fresh clone of commit a69bf96 with an empty environment and HOME,
+  in 61 minutes while two layouts ran beside it.
 
 Open, with reasons:
 
-- The power target, above.
-- The base's ECO met its targets only in the last of its four rounds
-  (run signoff_06, section 2); a change that needs a fifth round would end
-  the ECO with its targets open, which the project's clock-edge and noise
-  checks would then report.
-- Mutant 103 (104 in the final revision) survives: a START just after a
-  drain leaves an item in filter 3, whose extra history write is overwritten
-  before any read, and no test reached an output difference. Its proof holds
-  only outside that one-cycle stop (run mutants_01). The mutant bars are
-  met (27 of 30, 17 of 20).
+- The power target of release 1.2 (at least 5% below release 1.1) is not
+  met: 3.0% and 0.9% by the power check's figures, after the three attempts
+  of run recover_01. What limits power is the SRAMs' access energy (54.7 mW
+  in the workload window) and the registers' clock and data (about 40 mW),
+  set by the number of flops and not by gates left open.
+- The power check's SRAM figure is pending with a `tool:` reason
+  (`signoff/pending`); `scripts/macro_power.py` stands in for it.
+- The base's ECO of release 1.2 met its targets only in the last of its
+  four rounds (run signoff_06, section 2). Its layout was kept, since
+  release 1.2 is unchanged in 1.3.
+- Mutant 103 (104 in the final revision and the grade) survives: a START
+  just after a drain leaves an item in filter 3, whose extra history write
+  is overwritten before any read, and no test reached an output
+  difference. Its proof holds only outside that one-cycle stop (run
+  mutants_01). The mutant bars are met.
 - Not run: the kit's extra DRC rules and density rules, which a release of
   this size leaves out; glitch power; crossings in the scan mode; capture
-  at the functional clock rates; `make signoff-1.0` was not run again
-  for release 1.2 (its layouts were rebuilt identically by `make
-  signoff`). 1,556 of 40,190 compare points of the RTL check rest on
-  random cycles.
+  at the functional clock rates; `make signoff-1.0` (its layouts were
+  rebuilt identically by `make signoff`). 1,556 of 40,190 compare points
+  of the RTL check rest on random cycles.
 - The SRAM timing rests on the kit's Liberty views, and `test_mode` is
   untimed in the hand-off models, since both modes hold it by case
   analysis.
@@ -153,12 +202,13 @@ Open, with reasons:
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, the sign-off command's lock, design, bench, coverage and mutant
-checks, the proofs of the surviving mutants, the release 1.0 flow at full
-size through routing, fill and GDS, the release 1.2 layout of the base, the
-early sign-off, the floorplan check, the sign-off
-command's layout and timing checks on the final layout, and the equivalence
-of both netlists with the RTL. Stages rebuild only when the content of their
-inputs changes.
+checks for the base and for the 150 MHz grade (its testbench at 6.666 ns),
+the proofs of the surviving mutants, the release 1.0 flow at full size
+through routing, fill and GDS, the release 1.2 layout of the base, the
+grade's layout through detailed routing, the early sign-off, the floorplan
+check, the sign-off command's layout and timing checks on the final layout,
+and the equivalence of both netlists with the RTL. Stages rebuild only when
+the content of their inputs changes.
 
 ```
 make bench            # lock, design, bench, coverage and mutants
@@ -170,7 +220,10 @@ make views            # GDS, netlist, LEF, Liberty, SPEF and SDC for the chip
 make rfi-final        # the final revision in the base's floorplan DEF
 make metal-eco        # release 1.1: the metal ECO of the base (rfi-metal-eco: final revision)
 make recover-final    # release 1.2: the base laid out again (rfi-recover-final: final revision)
-make signoff          # release 1.2 of both revisions: layouts, sign-off runs, own scripts and views
+make signoff          # release 1.3: release 1.2 of both revisions and the 150 MHz grade, each signed off
+make signoff-150      # the 150 MHz grade alone: layout, views, sign-off run and own scripts
+make grade-trial      # the released final-revision netlist placed at 6.666 ns (grade-trial-paths lists its paths)
+make grade-final      # the 150 MHz grade's layout (grade-views, grade-port-skew, grade-sram-schedule)
 make signoff-1.1      # release 1.1 of both revisions: ECO, sign-off runs, own scripts and views
 make signoff-1.0      # release 1.0 of both revisions, as before the ECO
 make recover-port-skew # clock arrival at the port registers of both 1.2 layouts
