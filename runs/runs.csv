@@ -83,3 +83,4 @@ spol_150_synth666,2026-12-25,fe0b7a9,cts,-1.026,-15.486,0.031,,,1473585,101695,"
 spol_150_a14,2026-12-25,842b030,final,0.173,0.000,0.053,0,0,,,"Grade, attempt 14 of grade_trial_01: reset roots at loads, 512-word SRAMs tapped 1.0 ns early with repeaters every 450 um, read registers late; ECO in 2 of 4 rounds"
 grade_signoff_01,2026-12-25,a69bf96,signoff,0.173,0.000,0.053,0,0,1737373,114899,"150 MHz grade: SIGNOFF PASS, 30 passed incl. lock and frozen; every own script passes; 109.89 mW by the check, 149.3 mW with SRAMs from their access rates; IR 0.090%"
 signoff_07,2026-12-25,a69bf96,signoff,0.173,0.000,0.053,0,0,1737373,114899,"Clean make signoff of release 1.3: spol_recover, spol_rfi_recover and spol_150 each SIGNOFF PASS with 30 checks incl. lock and frozen; every own script passes on all three; releases 1.0 to 1.2 rebuilt DEF for DEF"
+release_05,2026-12-25,a69bf96,signoff,0.173,0.000,0.053,0,0,1737373,114899,"Release bars on spol_150: SIGNOFF PASS, 31 passed incl. lock (applied, 0 of 116 locked files changed) and record 19 of 19"

@@ -61,8 +61,17 @@ the grade and one net on each release 1.1 layout, as it must.
 4 Release run of the grade
 --------------------------
 
-The release run of the grade (``signoff run signoff/spol_150.toml --release``)
-follows in the same checkout.
+``signoff run signoff/spol_150.toml -j 10 --release --out
+build/release/spol_150`` then ran in the same checkout, with the locked
+files beside it, in 31 minutes (run release_05)::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS spol_150: 31 passed; not applicable: rebuilt, levels, faults
+
+The lock check's items read "0 of 116 locked files are missing or
+changed", "0 pending rows are not on the locked list" and "0 locked limits
+files of this name are not included". Nothing was open.
 
 5 Not run
 ---------

@@ -41,8 +41,11 @@ A `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 a69bf96 with the locked files beside it then signed off release 1.2 of
 both revisions and the grade in one run, with the same figures, and
 rebuilt every release 1.0, 1.1 and 1.2 layout DEF for DEF (run
-signoff_07). Later commits add records,
-documents and report scripts only.
+signoff_07). The grade's release run (`signoff run ... --release`) in the
+same checkout gave SIGNOFF PASS with nothing open, the lock check applied
+(0 of 116 locked files missing or changed) and record 19 of 19 (run
+release_05). Later commits add records, documents and report scripts
+only.
 
 | Target | Specification | 150 MHz grade | Final revision 1.2 at 130 MHz |
 |---|---|---|---|
@@ -62,7 +65,7 @@ documents and report scripts only.
 | Router DRC, antennas, DRC, LVS | clean | clean | clean |
 | Flow against sign-off, 20 worst ends | within 30 ps | within 0.1 ps | within 0.4 ps |
 | Reset nets flagged by the router's coupling estimate | none | none | none |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks incl. lock and frozen (grade_signoff_01) | SIGNOFF PASS (rfi_signoff_05) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks incl. lock and frozen (grade_signoff_01, signoff_07); release bars, 31 (release_05) | SIGNOFF PASS (rfi_signoff_05); release bars, 31 (rfi_release_04) |
 
 The grade needs no new registers. A trial placement of the released netlist
 at 6.666 ns failed only the 512-word reads and two pair sums of the filter
@@ -147,7 +150,9 @@ Closed:
   frozen check of macros, pins, outline and grid (and its three must-fail
   copies), the noise estimate (no net flagged; it fails on the release 1.1
   layout, as it must) and the hold-cell report. Its views were built and
-  read back. Its ECO ended in round 2 of 4.
+  read back. Its ECO ended in round 2 of 4. Its release run in a clean
+  checkout of the same commit gave SIGNOFF PASS with nothing open and the
+  lock check applied (run release_05).
 - Both revisions of release 1.2 give SIGNOFF PASS with the locked limits
   applied: `signoff/spol_recover.toml` (run signoff_06) and
   `signoff/spol_rfi_recover.toml` (run rfi_signoff_05), each frozen against
@@ -167,6 +172,9 @@ Closed:
   130 MHz. The clock gates are open in at most 36.9% of the cycles, as
   items flow, so gating by item valid has nothing left to save behind
   them.
+- A clean `make signoff` of commit a69bf96 signed off release 1.2 of both
+  revisions and the grade in one run, 30 checks each, and every project
+  script passed on all three (run signoff_07).
 - `.ci/run` passed all 14 of its steps, among them the grade's testbench,
   coverage and mutants at 6.666 ns and its flow through detailed routing,
   in a fresh clone of commit a69bf96 with an empty environment and HOME,
@@ -189,10 +197,15 @@ Open, with reasons:
   is overwritten before any read, and no test reached an output
   difference. Its proof holds only outside that one-cycle stop (run
   mutants_01). The mutant bars are met.
+- The grade has none of the RTL cuts that its plan names. The trial
+  failed no logic path but two pair sums after the clock tree, which the
+  layout's repair met, and every cut costs scan flops in the frozen rows
+  (run grade_trial_01). The grade's worst path has +0.173 ns at slow.
 - Not run: the kit's extra DRC rules and density rules, which a release of
   this size leaves out; glitch power; crossings in the scan mode; capture
-  at the functional clock rates; `make signoff-1.0` (its layouts were
-  rebuilt identically by `make signoff`). 1,556 of 40,190 compare points
+  at the functional clock rates; `make signoff-1.0` and `make signoff-1.1`
+  for release 1.3 (their layouts were rebuilt DEF for DEF by `make
+  signoff`, and `make signoff-1.1` passed at commit 4efabe4). 1,556 of 40,190 compare points
   of the RTL check rest on random cycles.
 - The SRAM timing rests on the kit's Liberty views, and `test_mode` is
   untimed in the hand-off models, since both modes hold it by case
