@@ -20,7 +20,7 @@ SRAM_SOURCES := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(foreach master,$(SRAM_MASTERS),$(SRAM_MODELS)/$(master).v)
 
-.PHONY: check-reset check-reset-netlist check-scan check-clock-slew check-clock-slew-bad
+.PHONY: check-reset check-reset-netlist check-scan check-scan-bad check-clock-slew check-clock-slew-bad
 
 # Runs command $(1) into log $(2) and prints the lines that match $(4). The
 # step passes only on exit 0 with a line that matches $(3), so a crash or a
@@ -65,6 +65,7 @@ check-reset-netlist:
 SCAN_LAYOUT  ?= build/spol/4_place/spol.odb
 SCAN_NETLIST ?= $(CHECKS)/scan/spol.v
 SCAN_SEED    ?= 1
+SCAN_BALANCE ?= 1
 
 # Written afresh on every run, so that it never stands for another layout.
 # The layout is not a prerequisite, because make would then run the flow.
@@ -79,7 +80,7 @@ $(CHECKS)/cells/cells.v: $(TYPICAL_LIB)
 	@mkdir -p $(@D)
 	$(YOSYS) -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@'
 
-SCAN_TRACE = python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --liberty $(TYPICAL_LIB) \
+SCAN_TRACE = python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --liberty $(TYPICAL_LIB) --balance $(SCAN_BALANCE) \
              --lengths $(CHECKS)/scan/chains.txt --order $(CHECKS)/scan/order.txt
 SCAN_BUILD = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
              -Wno-UNOPTFLAT -Wno-MULTIDRIVEN --x-initial unique --x-assign unique +define+FUNCTIONAL \
@@ -95,6 +96,23 @@ check-scan: $(SCAN_NETLIST) $(CHECKS)/cells/cells.v
 	$(call run_check,$(SCAN_TRACE),$(CHECKS)/scan/chains.log,SCAN CHAINS PASS,.)
 	$(call run_check,$(SCAN_BUILD),$(CHECKS)/scan/build.log,V e r i l a t i o n,^%Error)
 	$(call run_check,$(SCAN_RUN),$(CHECKS)/scan/shift.log,SCAN SHIFT PASS,$(CHECK_LINES))
+
+# The trace must fail on a copy with one flop off its chain, and on one with
+# a flop moved to another chain of its clock, each for its own reason. The
+# copies write their lengths apart, so the shift keeps the good ones.
+SCAN_FAULTS := unstitch:is.on.no.chain move_flop:differ.by
+
+check-scan-bad: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS)/scan
+	@$(foreach fault,$(SCAN_FAULTS), \
+	  name=$(word 1,$(subst :, ,$(fault))); log=$(CHECKS)/scan/chains_$$name.log; \
+	  if python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --liberty $(TYPICAL_LIB) --balance $(SCAN_BALANCE) \
+	       --lengths $(CHECKS)/scan/chains_$$name.txt --corrupt $$name > $$log 2>&1; then \
+	    echo "scan trace passed a copy with $$name"; exit 1; \
+	  elif grep -q 'SCAN CHAINS FAIL' $$log && grep -q '$(word 2,$(subst :, ,$(fault)))' $$log; then \
+	    grep -E '^(note|ERROR)' $$log; echo "scan trace failed the copy with $$name, as it must"; \
+	  else echo "scan trace gave no verdict on the copy with $$name, see $$log"; exit 1; fi; \
+	)
 
 # ---------------------------------------------------------------------------
 # Clock-tree slew
