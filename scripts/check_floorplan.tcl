@@ -14,9 +14,18 @@ setting MIN_CHANNEL            40.0
 setting MAX_DIE_AREA           7.0
 setting MAX_SCAN_LINK          100.0
 setting SCAN_SYNCHRONIZER      {^u_[a-z_]*reset[a-z_]*\.stages\[}
+setting TIE_LOW_CELL           sg13g2_tielo
 
-# CHECK_CORRUPT=rotate_macro turns one macro by 90 degrees in the loaded
-# copy, so that the check is seen to fail on a bad floorplan.
+# An ECO layout names its start layout's final DEF or database in
+# START_LAYOUT. Its utilization is then the start's grid-stage cell area,
+# plus the cells that the ECO added and less those that it removed.
+setting START_LAYOUT           ""
+
+# CHECK_CORRUPT damages the loaded copy, so that the check is seen to fail:
+# rotate_macro turns one macro by 90 degrees, unstitch_flop takes one flop
+# off its chain and ties its scan input low, and add_area adds unplaced
+# cells until the utilization is one point over its limit (ECO layouts
+# only).
 setting CHECK_CORRUPT          ""
 
 set misses 0
@@ -44,7 +53,15 @@ proc plain_name {object} {
 
 set stage_def $::env(RESULTS_DIR)/$::env(CHECK_STAGE)/$::env(DESIGN_NAME).def
 set base_def  $::env(RESULTS_DIR)/$::env(CHECK_BASE_STAGE)/$::env(DESIGN_NAME).def
-foreach path [list $stage_def $base_def] {
+set inputs    [list $stage_def $base_def]
+
+# The start layout's database is read from the DEF written beside it
+if {$::env(START_LAYOUT) ne ""} {
+  set start_def [file rootname $::env(START_LAYOUT)].def
+  set base_def  [file dirname [file dirname $start_def]]/$::env(CHECK_BASE_STAGE)/$::env(DESIGN_NAME).def
+  set inputs    [list $stage_def $start_def $base_def]
+}
+foreach path $inputs {
   if {![file exists $path]} {
     puts "MISS  input                  $path does not exist"
     exit 1
@@ -96,7 +113,7 @@ verdict [expr {$die_area < $::env(MAX_DIE_AREA)}] outline_area \
 
 # Cell area of the netlist before the tree and repair, read from the
 # components of the grid stage, over the rows that remain around the macros
-# and their halos. Fill, decap and tap cells are left out.
+# and their halos. Fill, decap, tap and antenna cells are left out.
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -113,21 +130,92 @@ foreach lib [$db getLibs] {
   }
 }
 
-set cell_area 0.0
-set base [open $base_def]
-set in_components 0
-while {[gets $base line] >= 0} {
-  if {[string match "COMPONENTS *" $line]} {
-    set in_components 1
-  } elseif {[string match "END COMPONENTS*" $line]} {
-    break
-  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
-    if {[dict exists $master_area $master]} {
-      set cell_area [expr {$cell_area + [dict get $master_area $master]}]
+# Masters of a DEF's components, by instance name without escapes
+proc component_masters {path} {
+  set masters [dict create]
+  set handle [open $path]
+  set in_components 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+      dict set masters [string map {\\ {}} $name] $master
     }
   }
+  close $handle
+  return $masters
 }
-close $base
+
+proc masters_area {masters} {
+  set area 0.0
+  dict for {name master} $masters {
+    if {[dict exists $::master_area $master]} {
+      set area [expr {$area + [dict get $::master_area $master]}]
+    }
+  }
+  return $area
+}
+
+# Cells that the ECO added and removed, against the start's final
+# components. A cell whose master changed counts as removed and added.
+proc eco_parts {} {
+  global block start_masters master_area
+  set added {}
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    set name   [plain_name $inst]
+    set master [[$inst getMaster] getName]
+    dict set seen $name $master
+    if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne $master} {
+      dict set added $name $master
+    }
+  }
+  set removed {}
+  dict for {name master} $start_masters {
+    if {![dict exists $seen $name] || [dict get $seen $name] ne $master} {
+      dict set removed $name $master
+    }
+  }
+  set counted {}
+  foreach part [list $added $removed] {
+    set cells [llength [lmap master [dict values $part] {expr {[dict exists $master_area $master] ? 1 : [continue]}}]]
+    lappend counted [masters_area $part] $cells
+  }
+  return $counted
+}
+
+set cell_area [masters_area [component_masters $base_def]]
+
+if {$::env(START_LAYOUT) ne ""} {
+  set start_masters [component_masters $start_def]
+  set start_area    $cell_area
+  puts [format "note  start layout           %s, grid stage %s" $start_def $base_def]
+  puts [format "note  start utilization      %.2f%% (%.0f um2 of cells in %.0f um2 of rows)" \
+    [expr {100.0 * $start_area / $row_area}] $start_area $row_area]
+
+  lassign [eco_parts] added_area added_cells removed_area removed_cells
+
+  if {$::env(CHECK_CORRUPT) eq "add_area"} {
+    set dummy  sg13g2_buf_16
+    set excess [expr {($::env(UTILIZATION_LIMIT) + 1.0) / 100.0 * $row_area \
+                      - ($start_area + $added_area - $removed_area)}]
+    set count  [expr {max(1, int(ceil($excess / [dict get $master_area $dummy])))}]
+    for {set i 0} {$i < $count} {incr i} {
+      odb::dbInst_create $block [$db findMaster $dummy] check_dummy_$i
+    }
+    puts "note  corrupt copy           $count unplaced $dummy cells added"
+    lassign [eco_parts] added_area added_cells removed_area removed_cells
+  }
+
+  set cell_area [expr {$start_area + $added_area - $removed_area}]
+  puts [format "note  utilization parts      start %.0f um2, added %.0f um2 in %d cells, removed %.0f um2 in %d cells" \
+    $start_area $added_area $added_cells $removed_area $removed_cells]
+} elseif {$::env(CHECK_CORRUPT) eq "add_area"} {
+  puts "MISS  corrupt copy           add_area needs START_LAYOUT"
+  incr misses
+}
 
 set utilization [expr {100.0 * $cell_area / $row_area}]
 verdict [expr {abs($utilization - $::env(UTILIZATION_TARGET)) <= $::env(UTILIZATION_TOLERANCE)}] utilization \
@@ -379,18 +467,83 @@ proc clock_root {iterm} {
   return ""
 }
 
+proc tied_low {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of [$iterm getNet]]
+  return [expr {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $::env(TIE_LOW_CELL)}]
+}
+
+proc unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A spare flop has its clock and scan enable tied low and no load, and is
+# counted apart from the chains
+proc spare_flop {inst} {
+  return [expr {[string match spare_* [plain_name $inst]] && [tied_low [$inst findITerm CLK]] &&
+                [tied_low [$inst findITerm SCE]] && [unloaded $inst]}]
+}
+
+if {$::env(CHECK_CORRUPT) eq "unstitch_flop"} {
+  set scan_source [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters && ![spare_flop $inst]} {
+      set source [source_of [[$inst findITerm SCD] getNet]]
+      if {[lindex $source 0] eq "flop"} {
+        dict set scan_source [[lindex $source 1] getId] $inst
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $scan_source [$inst getId]] && [lindex [source_of [[$inst findITerm SCD] getNet]] 0] eq "flop"} {
+      set victim $inst
+      break
+    }
+  }
+  set successor [dict get $scan_source [$victim getId]]
+  set source_net [[$victim findITerm SCD] getNet]
+  [$successor findITerm SCD] disconnect
+  [$successor findITerm SCD] connect $source_net
+  [$victim findITerm SCD] disconnect
+  set tie [odb::dbInst_create $block [$db findMaster $::env(TIE_LOW_CELL)] check_unstitch_tie]
+  set low [odb::dbNet_create $block check_unstitch_low]
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $low
+    }
+  }
+  [$victim findITerm SCD] connect $low
+  puts "note  corrupt copy           [plain_name $victim] off its chain, its SCD tied low"
+}
+
 set flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $scan_masters} {
-    lappend flops $inst
+    if {[spare_flop $inst]} {
+      lappend spare_flops $inst
+    } else {
+      lappend flops $inst
+    }
   } elseif {$master in $plain_masters} {
     lappend plain_flops [plain_name $inst]
   }
 }
 verdict [expr {[llength $plain_flops] == 0}] scan_flops \
-  [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan, first [lindex $plain_flops 0]" : "[llength $flops] scan flops, none plain"}]
+  [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan, first [lindex $plain_flops 0]" : "[llength $flops] scan flops and [llength $spare_flops] spares, none plain"}]
 
 # Successor of each chain element, found from each SCD back to its source
 set next [dict create]

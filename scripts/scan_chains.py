@@ -113,6 +113,11 @@ def classify_function(inputs, outputs, pins, storage, gating):
         data = strip_function(storage[2].get("data_in", ""))
         return {"kind": "latch", "polarity": polarity, "input": data}
 
+    if not inputs and len(outputs) == 1:
+        function = strip_function(pins[outputs[0]].get("function", ""))
+        if function in ("0", "1"):
+            return {"kind": "tie", "value": int(function)}
+
     if len(inputs) == 1 and len(outputs) == 1:
         function = strip_function(pins[outputs[0]].get("function", ""))
         if function == inputs[0]:
@@ -132,8 +137,9 @@ VERILOG_TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0
 def bit_name(tokens, position):
     """Read one single-bit net reference; return (name, next position)."""
     token = tokens[position]
-    if token.startswith("\\"):
-        return token, position + 1
+
+    # An escaped bus name ends at a space, so its bit select follows as
+    # tokens of its own (\u_ctrl.rfi_mask [1])
     if tokens[position + 1:position + 2] == ["["] and tokens[position + 3:position + 4] == ["]"]:
         return f"{token}[{tokens[position + 2]}]", position + 4
     return token, position + 1
@@ -240,18 +246,25 @@ class Tracer:
             self.join(left, right)
 
         self.drivers = defaultdict(list)
+        self.loads = defaultdict(int)
         self.unknown_masters = set()
         for name, (master, pins) in netlist.instances.items():
             role = roles.get(master)
             if role is None:
                 self.unknown_masters.add(master)
+                for net in pins.values():
+                    self.loads[self.find(net)] += 1
                 continue
             for pin, net in pins.items():
                 if pin in role["outputs"]:
                     self.drivers[self.find(net)].append((name, pin))
+                else:
+                    self.loads[self.find(net)] += 1
         for port, direction in netlist.ports.items():
             if direction == "input":
                 self.drivers[self.find(port)].append((None, port))
+            else:
+                self.loads[self.find(port)] += 1
 
     def find(self, net):
         while self.parent.get(net, net) != net:
@@ -268,6 +281,24 @@ class Tracer:
         if len(drivers) != 1:
             return (None, None), f"net {net} has {len(drivers)} drivers"
         return drivers[0], None
+
+    def tied_low(self, net):
+        (instance, _), problem = self.driver(net) if net else ((None, None), "no net")
+        if problem or instance is None:
+            return False
+        role = self.roles[self.netlist.instances[instance][0]]
+        return role["kind"] == "tie" and role["value"] == 0
+
+    def is_spare(self, name):
+        """A spare flop has its clock and scan enable tied low and no load."""
+        master, pins = self.netlist.instances[name]
+        role = self.roles[master]
+        clock = (role.get("clock") or "CLK").lstrip("!")
+        if not name.lstrip("\\").startswith("spare_"):
+            return False
+        if not (self.tied_low(pins.get(clock)) and self.tied_low(pins.get("SCE"))):
+            return False
+        return all(pins.get(pin) is None or self.loads[self.find(pins[pin])] == 0 for pin in role["outputs"])
 
     def clock_root(self, name):
         """Follow a flop's clock back through buffers and clock gates to a port."""
@@ -334,6 +365,43 @@ class Tracer:
 
 
 # ---------------------------------------------------------------------------
+# Damaged copies
+# ---------------------------------------------------------------------------
+
+def corrupt(netlist, tracer, records, kind):
+    """Rewire the loaded netlist, so that the check is seen to fail."""
+    instances = netlist.instances
+    clocks = defaultdict(list)
+    for record in records:
+        if record["flops"] and not record["problems"]:
+            clocks[tracer.clock_root(record["flops"][0])].append(record)
+    chains = max(clocks.values(), key=len)
+    chains.sort(key=lambda record: len(record["flops"]))
+
+    # The victim leaves the middle of a chain, the longest when unstitched so
+    # that the balance holds, and its successor takes the victim's scan source
+    donor = chains[-1] if kind == "unstitch" else chains[0]
+    source = donor["flops"]
+    middle = len(source) // 2
+    victim, successor = source[middle], source[middle - 1]
+    instances[successor][1]["SCD"] = instances[victim][1]["SCD"]
+
+    if kind == "unstitch":
+        tie = next(master for master, role in tracer.roles.items() if role["kind"] == "tie" and role["value"] == 0)
+        instances["corrupt_tie"] = (tie, {tracer.roles[tie]["outputs"][0]: "corrupt_low"})
+        instances[victim][1]["SCD"] = "corrupt_low"
+        print(f"note  corrupt copy       {victim} off chain {donor['chain']}, its SCD tied low")
+    elif kind == "move_flop":
+        target = chains[-1]["flops"]
+        middle = len(target) // 2
+        follower = target[middle - 1]
+        output = next(pin for pin in tracer.roles[instances[victim][0]]["outputs"] if pin in instances[victim][1])
+        instances[victim][1]["SCD"] = instances[follower][1]["SCD"]
+        instances[follower][1]["SCD"] = instances[victim][1][output]
+        print(f"note  corrupt copy       {victim} moved from chain {donor['chain']} to chain {chains[-1]['chain']}")
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -345,10 +413,19 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--lengths", required=True, help="output: chain, length and inversion a line")
     parser.add_argument("--order", help="output: the flops of each chain from scan_in to scan_out")
+    parser.add_argument("--balance", type=int, default=1,
+                        help="largest difference in flops between chains of one clock")
+    parser.add_argument("--corrupt", choices=("unstitch", "move_flop"),
+                        help="take one flop off its chain, or move it to another chain of its clock, "
+                             "in the loaded copy, so that the check is seen to fail")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist, arguments.top)
-    tracer = Tracer(netlist, cell_roles(arguments.liberty))
+    roles = cell_roles(arguments.liberty)
+    tracer = Tracer(netlist, roles)
+    if arguments.corrupt:
+        corrupt(netlist, tracer, [tracer.trace(chain) for chain in range(arguments.chains)], arguments.corrupt)
+        tracer = Tracer(netlist, roles)
 
     problems = []
     if tracer.unknown_masters:
@@ -363,6 +440,9 @@ def main():
         problems.append(f"flop {name} has no scan input")
     if len(plain) > 20:
         problems.append(f"{len(plain) - 20} more flops have no scan input")
+
+    # Spare flops stand apart: clock and scan enable tied low, output unloaded
+    spares = {name for name in flops - set(plain) if tracer.is_spare(name)}
 
     records = [tracer.trace(chain) for chain in range(arguments.chains)]
 
@@ -381,7 +461,9 @@ def main():
             record["problems"].append("mixes clocks " + ", ".join(roots))
         for problem in record["problems"]:
             problems.append(f"chain {record['chain']}: {problem}")
-    orphans = sorted(flops - set(owner) - set(plain))
+    for flop in sorted(spares & set(owner)):
+        problems.append(f"spare flop {flop} is on chain {owner[flop]}")
+    orphans = sorted(flops - set(owner) - set(plain) - spares)
     for name in orphans[:20]:
         problems.append(f"scan flop {name} is on no chain")
     if len(orphans) > 20:
@@ -392,7 +474,20 @@ def main():
         clocks = ", ".join(record["clocks"]) or "-"
         print(f"{record['chain']:>5}  {len(record['flops']):>6}  {record['inverted']:>8}  "
               f"{record['lockups']:>7}  {record['cells']:>7}  {clocks}")
-    print(f"scan flops {len(flops) - len(plain)}, on chains {len(owner)}")
+    print(f"scan flops {len(flops) - len(plain)}, on chains {len(owner)}, spare flops {len(spares)}")
+
+    # Chains of one clock within the balance of each other
+    by_clock = defaultdict(list)
+    for record in records:
+        if len(record["clocks"]) == 1:
+            by_clock[record["clocks"][0]].append(len(record["flops"]))
+    for clock, lengths in sorted(by_clock.items(), key=lambda item: -len(item[1])):
+        spread = max(lengths) - min(lengths)
+        sizes = f"{min(lengths)} to {max(lengths)}" if spread else f"{min(lengths)}"
+        print(f"clock {clock}: {len(lengths)} {'chains' if len(lengths) > 1 else 'chain'} of {sizes} flops, "
+              f"spread {spread} against at most {arguments.balance}")
+        if spread > arguments.balance:
+            problems.append(f"chains on {clock} differ by {spread} flops, against at most {arguments.balance}")
 
     with open(arguments.lengths, "w") as handle:
         for record in records:
