@@ -48,6 +48,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--pitch", type=float, default=100.0, help="chip TopMetal2 strap pitch in um")
     parser.add_argument("--offset", type=float, default=50.0, help="first crossing above the strap's south end in um")
+    parser.add_argument("--window", nargs=2, metavar=("FROM", "TO"),
+                        help="figures of the workload run that bound the power window")
     args = parser.parse_args()
 
     units, stripes = read_stripes(args.def_file)
@@ -62,6 +64,14 @@ def main():
         "",
         "[power]",
     ]
+    if args.window:
+        lines[-1:-1] = [
+            "# Power and drop are taken over the stream, between two figures that the",
+            "# workload run prints.",
+            "",
+        ]
+        lines.append(f'from_ns = "{args.window[0]}"')
+        lines.append(f'to_ns   = "{args.window[1]}"')
     for net in ("VDD", "VSS"):
         if not stripes[net]:
             sys.exit(f"power_sources: no TopMetal1 stripes of {net} in {args.def_file}")
