@@ -152,7 +152,7 @@ def garbage_words(rng, count):
 class Case:
     def __init__(self, name, samples, shift, length, integrations, calibration=None,
                  overflow=0, saturation_allowed=False, exact_integrations=False, check=None,
-                 blanking=None, threshold=model.RFI_THRESHOLD_RESET):
+                 blanking=None, threshold=model.RFI_THRESHOLD_RESET, mask=0):
         self.name = name
         self.samples = samples
         self.shift = shift
@@ -166,6 +166,7 @@ class Case:
         self.check = check
         self.blanking = blanking
         self.threshold = threshold
+        self.mask = mask
         self.flagged = set()
         self.references = {}
         self.result = None
@@ -176,11 +177,17 @@ class Case:
         # Cases of the final revision set RFI_CONTROL and RFI_THRESHOLD
         return self.blanking is not None
 
-    def run(self, width, samples=None, calibration=None, length=None, blanking=None):
+    @property
+    def rfi_control(self):
+        # Blanking enable in bit 0, the stream mask in bits 4:1
+        return int(self.blanking) | self.mask << 1
+
+    def run(self, width, samples=None, calibration=None, length=None, blanking=None, mask=None):
         settings = {}
         if self.final_revision:
             settings = {"rfi_threshold": self.threshold,
-                        "blanking": self.blanking if blanking is None else blanking}
+                        "blanking": self.blanking if blanking is None else blanking,
+                        "mask": self.mask if mask is None else mask}
         return model.run(self.samples if samples is None else samples, self.window,
                          self.calibration if calibration is None else calibration,
                          self.shift, self.length if length is None else length, width, **settings)
@@ -427,6 +434,53 @@ def case_rfi_fullscale():
     return case
 
 
+# ---------------------------------------------------------------------------
+# Stream mask cases
+# ---------------------------------------------------------------------------
+
+def mask_case(name, seed, frames, length, bursts, mask, blanking=True):
+    case = burst_case(name, seed, frames, length, bursts)
+    case.mask = mask
+    case.blanking = blanking
+    case.check = check_mask
+    return case
+
+
+def case_mask_stream(stream):
+    # One stream flags in a middle window and in window 7, and only that stream is masked
+    bursts = [(stream, 4, 2), (stream, 8, 7)]
+    return mask_case(f"mask_stream{stream}", 131 + stream, 12, 2, bursts, 1 << stream)
+
+
+def case_mask_pair():
+    # Streams 1 and 3 masked. Frame 4 flags only masked streams, frame 8 only stream 2, and frame 14 streams 1
+    # and 2 in the same window, so spectra 8 to 11 and 14 to 17 are rejected.
+    bursts = [(1, 4, 3), (3, 4, 7), (2, 8, 5), (1, 14, 1), (2, 14, 1)]
+    return mask_case("mask_pair", 135, 20, 2, bursts, 0b1010)
+
+
+MASK_FRAME_END = 5
+
+
+def case_mask_frame_end():
+    # Stream 3 masked, and window 7 of stream 3 is the only flagged window of frame 5. That flag is the last
+    # decision of the frame, so spectra 5 to 8 must all be accepted. Stream 2 still rejects 12 to 15.
+    bursts = [(3, MASK_FRAME_END, 7), (2, 12, 7)]
+    return mask_case("mask_frame_end", 136, 20, 4, bursts, 0b1000)
+
+
+def case_mask_all():
+    # Every stream masked, with flags on each of them
+    bursts = [(0, 4, 1), (1, 6, 7), (2, 9, 4), (3, 11, 7), (0, 13, 0), (3, 13, 2)]
+    return mask_case("mask_all", 137, 16, 3, bursts, 0b1111)
+
+
+def case_mask_disabled():
+    # Streams 0 and 2 masked with blanking off. Blanking on would still reject the flags of streams 1 and 3.
+    bursts = [(0, 4, 6), (1, 6, 2), (2, 9, 7), (3, 11, 7)]
+    return mask_case("mask_disabled", 138, 16, 3, bursts, 0b0101, blanking=False)
+
+
 CASES = {
     "workload": case_workload,
     "length1": case_length1,
@@ -448,6 +502,14 @@ CASES = {
     "rfi_step": case_rfi_step,
     "rfi_detector": case_rfi_detector,
     "rfi_fullscale": case_rfi_fullscale,
+    "mask_stream0": lambda: case_mask_stream(0),
+    "mask_stream1": lambda: case_mask_stream(1),
+    "mask_stream2": lambda: case_mask_stream(2),
+    "mask_stream3": lambda: case_mask_stream(3),
+    "mask_pair": case_mask_pair,
+    "mask_frame_end": case_mask_frame_end,
+    "mask_all": case_mask_all,
+    "mask_disabled": case_mask_disabled,
 }
 
 
@@ -560,9 +622,10 @@ def complete_spectra(case):
     return range(model.FIRST_SPECTRUM, last)
 
 
-def rejected_spectra(trace):
+def rejected_spectra(trace, mask=0):
+    counted = [s for s in range(4) if not (mask >> s) & 1]
     rejected = set()
-    for frame in np.flatnonzero(trace.flags.any(axis=(1, 2))):
+    for frame in np.flatnonzero(trace.flags[:, :, counted].any(axis=(1, 2))):
         rejected.update(range(int(frame), int(frame) + 4))
     return rejected
 
@@ -577,7 +640,7 @@ def check_rfi_common(case, width):
               f"{case.name}: flagged windows (frame, window, stream) {sorted(flagged)}, intended {sorted(case.flagged)}")
 
     # Acceptance, from the flagged frames
-    rejected = rejected_spectra(trace) if case.blanking else set()
+    rejected = rejected_spectra(trace, case.mask) if case.blanking else set()
     spectra = complete_spectra(case)
     for f in spectra:
         check(bool(result.accept[f]) == (f not in rejected),
@@ -605,6 +668,8 @@ def check_rfi_common(case, width):
 
     rejected_complete = sorted(f for f in rejected if f in spectra)
     case.notes.append(f"blanking {'on' if case.blanking else 'off'}, m {case.threshold}, "
+                      + (f"mask {case.mask:04b}, " if case.mask else "")
+                      + 
                       f"{len(flagged)} windows flagged, rejected spectra {spans(rejected_complete)}")
     case.notes.append(f"accepted per integration {result.accepted}")
 
@@ -645,6 +710,51 @@ def check_disabled(case, width):
     lost = sum(case.length - count for count in enabled.accepted)
     check(lost > 0, f"{case.name}: blanking at m {case.threshold} would reject nothing")
     case.notes.append(f"blanking on would reject {lost} spectra of {case.length * result.integrations}")
+
+
+def check_mask(case, width):
+    result = case.result
+    spectra = complete_spectra(case)
+    full = [case.length] * result.integrations
+    flagged_streams = sorted({int(s) for s in np.argwhere(result.rfi.flags)[:, 2]})
+    masked_streams = [s for s in range(4) if (case.mask >> s) & 1]
+    check(any(s in flagged_streams for s in masked_streams), f"{case.name}: no masked stream flags a window")
+
+    # The mask leaves the detectors as they are
+    unmasked = case.run(width, mask=0)
+    check(np.array_equal(unmasked.rfi.flags, result.rfi.flags)
+          and np.array_equal(unmasked.rfi.average, result.rfi.average),
+          f"{case.name}: the mask changed the flags or averages")
+
+    # With blanking on, the mask keeps spectra that its streams' flags would reject. Without blanking the
+    # mask must not be what keeps every spectrum.
+    def rejected_count(run):
+        return sum(case.length - count for count in run.accepted)
+
+    lost = rejected_count(case.run(width, mask=0, blanking=True))
+    kept = rejected_count(case.run(width, blanking=True))
+    check(lost > kept, f"{case.name}: the mask keeps no spectrum ({lost} rejected without it, {kept} with it)")
+    if not case.blanking:
+        check(kept > 0, f"{case.name}: with blanking on the mask alone would keep every spectrum")
+
+    # A run whose flags all fall on masked streams, or without blanking, equals one without detectors
+    plain = model.run(case.samples, case.window, case.calibration, case.shift, case.length, width)
+    if not case.blanking or set(flagged_streams) <= set(masked_streams):
+        check(list(result) == list(plain) and result.accepted == full,
+              f"{case.name}: results or accepted counts {result.accepted} differ from a run without detectors")
+    else:
+        check(list(result) != list(plain) and result.accepted != full,
+              f"{case.name}: the unmasked streams reject nothing")
+
+    # The masked frame-end window rejects nothing in its frame or the three after
+    if case.name == "mask_frame_end":
+        frame = MASK_FRAME_END
+        flagged = {(int(u), int(s)) for u, s in np.argwhere(result.rfi.flags[frame])}
+        check(flagged == {(model.RFI_WINDOWS - 1, 3)}, f"{case.name}: frame {frame} flags {sorted(flagged)}")
+        check(all(result.accept[f] for f in range(frame, frame + 4)) and frame >= spectra[0],
+              f"{case.name}: spectra {frame} to {frame + 3} not all accepted")
+    case.notes.append(f"mask {case.mask:04b} (RFI_CONTROL {case.rfi_control:02x}), flagged streams "
+                      f"{flagged_streams}, with blanking on {lost} spectra rejected without the mask, {kept} with it")
 
 
 def check_step(case, width):
@@ -774,7 +884,7 @@ def write_case(case, directory):
     config = [f"{case.shift:03x}", f"{case.length:04x}", f"{len(case.samples):08x}",
               f"{len(result):08x}", f"{result.integrations:08x}", f"{result.overflow_bits:01x}"]
     if case.final_revision:
-        config += [f"{int(case.blanking):01x}", f"{case.threshold:02x}"]
+        config += [f"{case.rfi_control:01x}", f"{case.threshold:02x}"]
     files = {
         "config.hex": config,
         "window.hex": [f"{word:016x}" for word in case.window],
@@ -808,7 +918,7 @@ def check_files(case, directory):
     expected_config = [case.shift, case.length, len(case.samples), len(case.result),
                        case.result.integrations, case.result.overflow_bits]
     if case.final_revision:
-        expected_config += [int(case.blanking), case.threshold]
+        expected_config += [case.rfi_control, case.threshold]
         accepted = read_hex(directory / "accepted.hex")
         check(accepted == case.result.accepted, f"{case.name}: accepted.hex reads back as {accepted}")
     check(config == expected_config, f"{case.name}: config.hex reads back as {config}")

@@ -321,6 +321,7 @@ RFI_AVERAGE_SHIFT = 6
 RFI_THRESHOLD_RESET = 0x30
 RFI_THRESHOLD_MIN = 24
 RFI_THRESHOLD_MAX = 255
+RFI_STREAMS = 4
 
 
 class RfiTrace:
@@ -335,6 +336,10 @@ class RfiTrace:
     @property
     def flagged_frames(self):
         return self.flags.any(axis=(1, 2))
+
+    def counted_frames(self, mask):
+        """Frames with a flagged window on a stream whose mask bit is clear."""
+        return masked_flags(self.flags, mask).any(axis=(1, 2))
 
     def windows(self, stream=None):
         # Flattened in window order from acquisition
@@ -385,6 +390,18 @@ def rfi_accept(flagged_frames):
     for f in np.flatnonzero(flagged):
         accept[f:f + TAPS] = False
     return accept
+
+
+def masked_flags(flags, mask):
+    """Flags [frame, window, stream] of the streams that mask leaves in the acceptance rule."""
+    check_mask(mask)
+    counted = np.array([not (mask >> s) & 1 for s in range(RFI_STREAMS)], dtype=bool)
+    return np.asarray(flags, dtype=bool) & counted
+
+
+def check_mask(mask):
+    if not 0 <= mask < 1 << RFI_STREAMS:
+        raise ValueError(f"RFI mask {mask} outside 0 to {(1 << RFI_STREAMS) - 1}")
 
 
 def check_threshold(threshold):
@@ -466,14 +483,17 @@ def spectra_words(streams, window, calibration, shift, width, status=None):
 
 
 def run(samples_with_sync, window, calibration, shift, length, width, accept=None, rfi_threshold=None,
-        blanking=False):
+        blanking=False, mask=0):
     """Continuous run from the first sync; accept[f] gates spectrum f (default all).
 
     With rfi_threshold the detectors run and result.rfi holds their trace, and with blanking as well
-    their flags decide acceptance in place of accept.
+    their flags decide acceptance in place of accept. Bit s of mask takes stream s out of that rule.
     """
     if blanking and (rfi_threshold is None or accept is not None):
         raise ValueError("blanking needs rfi_threshold and no accept list")
+    if mask and rfi_threshold is None:
+        raise ValueError("a stream mask needs rfi_threshold")
+    check_mask(mask)
     result = RunResult()
     sync, data = _split_samples(samples_with_sync)
     sync_positions = np.flatnonzero(sync)
@@ -506,7 +526,7 @@ def run(samples_with_sync, window, calibration, shift, length, width, accept=Non
     if rfi_threshold is not None:
         result.rfi = rfi_detect(streams, rfi_threshold)
         if blanking:
-            accept = rfi_accept(result.rfi.flagged_frames)
+            accept = rfi_accept(result.rfi.counted_frames(mask))
 
     # Integration and drain
     if accept is None:
@@ -803,6 +823,32 @@ def _self_test():
     rejected = [int(f) for f in np.flatnonzero(~blanked.accept)]
     report("rfi blanking through run", list(blanked) == list(given) and rejected == [4, 5, 6, 7]
            and blanked.accepted == [1, 0, 1, 2], f"rejected {rejected}, accepted {blanked.accepted}")
+
+    # RFI mask: the masked stream's flags reject nothing, the other streams' flags still do
+    masked = run(samples, taps, calibration, 0x03F, 2, 16, rfi_threshold=RFI_THRESHOLD_RESET, blanking=True,
+                 mask=0b0010)
+    unblanked = run(samples, taps, calibration, 0x03F, 2, 16, rfi_threshold=RFI_THRESHOLD_RESET)
+    others = run(samples, taps, calibration, 0x03F, 2, 16, rfi_threshold=RFI_THRESHOLD_RESET, blanking=True,
+                 mask=0b1101)
+    same_flags = np.array_equal(masked.rfi.flags, blanked.rfi.flags)
+    report("rfi mask of the flagged stream", list(masked) == list(unblanked) and masked.accepted == [2, 2, 2, 2]
+           and same_flags, f"accepted {masked.accepted}, flags unchanged {same_flags}")
+    report("rfi mask of the other streams", list(others) == list(blanked) and others.accepted == blanked.accepted,
+           f"accepted {others.accepted}")
+
+    # RFI mask with blanking off changes nothing
+    plain = run(samples, taps, calibration, 0x03F, 2, 16)
+    off = run(samples, taps, calibration, 0x03F, 2, 16, rfi_threshold=RFI_THRESHOLD_RESET, mask=0b1111)
+    report("rfi mask with blanking off", list(off) == list(plain) and off.accepted == [2, 2, 2, 2],
+           f"accepted {off.accepted}")
+
+    # RFI mask outside its four bits is refused
+    try:
+        run(samples, taps, calibration, 0x03F, 2, 16, rfi_threshold=RFI_THRESHOLD_RESET, blanking=True, mask=16)
+        refused = False
+    except ValueError:
+        refused = True
+    report("rfi mask of five bits refused", refused, "ValueError" if refused else "accepted")
 
     print("self-test", "FAILED: " + ", ".join(failures) if failures else "passed")
     return 1 if failures else 0
