@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -17,6 +18,40 @@ CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 def fail(message):
     sys.exit(f"clock_gate_activity: {message}")
+
+
+# Window of the counted run
+# The power check runs the workload with the window's bounds on its command
+# line (run.log.cmd beside activity.tcl) and prints the figures in run.log,
+# so a bound may be a figure's name or a time in ns.
+def read_window(activity_path, bounds):
+    folder = os.path.dirname(os.path.abspath(activity_path))
+    try:
+        with open(os.path.join(folder, "run.log.cmd")) as handle:
+            command = handle.read()
+        with open(os.path.join(folder, "run.log")) as handle:
+            log = handle.read()
+    except OSError as error:
+        fail(f"no run beside {activity_path}: {error}")
+    counted = []
+    for key in ("so_from_ns", "so_to_ns"):
+        match = re.search(rf"\+{key}=(\S+)", command)
+        if not match:
+            fail(f"{activity_path} was counted over the whole run, not a window")
+        counted.append(float(match.group(1)))
+    figures = {name: float(value) for name, value in re.findall(r"^FIGURE\s+(\w+)\s+(\S+)\s*$", log, re.M)}
+    asked = []
+    for bound in bounds:
+        try:
+            asked.append(float(bound))
+        except ValueError:
+            if bound not in figures:
+                fail(f"the workload run prints no figure {bound}")
+            asked.append(figures[bound])
+    for bound, want, got in zip(bounds, asked, counted):
+        if abs(want - got) > 1e-3:
+            fail(f"window bound {bound} is {want:.1f} ns, but the activity was counted from {counted[0]:.1f} to {counted[1]:.1f} ns")
+    return counted
 
 
 def plain(name):
@@ -87,9 +122,15 @@ def main():
     parser.add_argument("activity", help="activity.tcl of the power check")
     parser.add_argument("netlist", help="layout netlist (Verilog)")
     parser.add_argument("--instances", help="instances.tsv, to add register power behind each gate")
+    parser.add_argument("--window", nargs=2, metavar=("FROM", "TO"),
+                        help="figures or times in ns that the activity must have been counted between")
     options = parser.parse_args()
 
     activity = read_activity(options.activity)
+    if options.window:
+        start, end = read_window(options.activity, options.window)
+        print(f"window {start:.1f} to {end:.1f} ns, {end - start:.1f} ns")
+        print()
     instances = read_netlist(options.netlist)
     with open(options.netlist) as handle:
         ports = set(re.findall(r"^\s*input\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", handle.read(), re.M))

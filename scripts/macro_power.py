@@ -21,6 +21,40 @@ def fail(message):
     sys.exit(f"macro_power: {message}")
 
 
+# Window of the counted run
+# The power check runs the workload with the window's bounds on its command
+# line (run.log.cmd beside activity.tcl) and prints the figures in run.log,
+# so a bound may be a figure's name or a time in ns.
+def read_window(activity_path, bounds):
+    folder = os.path.dirname(os.path.abspath(activity_path))
+    try:
+        with open(os.path.join(folder, "run.log.cmd")) as handle:
+            command = handle.read()
+        with open(os.path.join(folder, "run.log")) as handle:
+            log = handle.read()
+    except OSError as error:
+        fail(f"no run beside {activity_path}: {error}")
+    counted = []
+    for key in ("so_from_ns", "so_to_ns"):
+        match = re.search(rf"\+{key}=(\S+)", command)
+        if not match:
+            fail(f"{activity_path} was counted over the whole run, not a window")
+        counted.append(float(match.group(1)))
+    figures = {name: float(value) for name, value in re.findall(r"^FIGURE\s+(\w+)\s+(\S+)\s*$", log, re.M)}
+    asked = []
+    for bound in bounds:
+        try:
+            asked.append(float(bound))
+        except ValueError:
+            if bound not in figures:
+                fail(f"the workload run prints no figure {bound}")
+            asked.append(figures[bound])
+    for bound, want, got in zip(bounds, asked, counted):
+        if abs(want - got) > 1e-3:
+            fail(f"window bound {bound} is {want:.1f} ns, but the activity was counted from {counted[0]:.1f} to {counted[1]:.1f} ns")
+    return counted
+
+
 def read_activity(path):
     activity = {}
     with open(path) as handle:
@@ -65,13 +99,23 @@ def main():
     parser.add_argument("--busy", type=float, help="busy share of the window, for the sustained figure")
     parser.add_argument("--instances", help="instances.tsv of the power check, shown alongside")
     parser.add_argument("--pdk", default=os.environ.get("PDK_ROOT", ""))
+    parser.add_argument("--differ", type=float, metavar="PERCENT",
+                        help="list the macros whose check figure is more than PERCENT off the access rates")
+    parser.add_argument("--window", nargs=2, metavar=("FROM", "TO"),
+                        help="figures or times in ns that the activity must have been counted between")
     options = parser.parse_args()
     if options.period <= 0:
         fail("clock period must be positive")
     if options.busy is not None and not 0 < options.busy <= 1:
         fail("busy share must lie in (0, 1]")
+    if options.differ is not None and not options.instances:
+        fail("--differ needs the check's figures (--instances)")
 
     activity = read_activity(options.activity)
+    if options.window:
+        start, end = read_window(options.activity, options.window)
+        print(f"window {start:.1f} to {end:.1f} ns, {end - start:.1f} ns, {(end - start) / options.period:.0f} cycles")
+        print()
     with open(options.netlist) as handle:
         macros = sorted((name.lstrip("\\"), master) for master, name in MACRO.findall(handle.read()))
     if not macros:
@@ -91,6 +135,7 @@ def main():
     print(f"{'macro':<58} {'master':<32} {'reads':>6} {'writes':>6} {'mW':>7}"
           + (f" {'sustained':>9}" if options.busy else "") + (f" {'check':>7}" if checked else ""))
     totals = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    differing = []
     for name, master in macros:
         library = f"{options.pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/{master}_typ_1p20V_25C.lib"
         ports = ["A", "B"] if "_2P_" in master else ["A"]
@@ -123,6 +168,9 @@ def main():
             if name not in checked:
                 fail(f"{name} is missing from {options.instances}")
             line += f" {checked[name] * 1e3:7.3f}"
+            offset = 100 * (checked[name] - watts) / watts if watts > 0 else float("inf")
+            if options.differ is not None and abs(offset) > options.differ:
+                differing.append((name, offset))
         print(line)
         for key in (master, "total"):
             totals[key][0] += 1
@@ -139,6 +187,13 @@ def main():
         if checked:
             line += f"   check {check * 1e3:8.3f} mW"
         print(line)
+
+    # Macros off their access rates
+    if options.differ is not None:
+        print()
+        print(f"check more than {options.differ:g}% off the access rates: {len(differing)} of {len(macros)} macros")
+        for name, offset in differing:
+            print(f"  {name:<56} {offset:+7.1f}%")
 
 
 if __name__ == "__main__":
