@@ -13,7 +13,7 @@ MASK_ECO_GRADE := build/$(DESIGN)_150_mask_eco
 define mask_eco_layout
 $(3)/mask_eco/spare_plan.tcl: $(4) scripts/spare_plan.py
 	mkdir -p $$(@D)
-	python3 scripts/spare_plan.py $(2)/final/$(DESIGN).def $$@ | tee $$(@D)/spare_plan.log
+	python3 scripts/spare_plan.py $(2)/final/$(DESIGN).def $$@ --lef $(RFI_FROZEN_LEFS) $$(SPARE_LEFS) | tee $$(@D)/spare_plan.log
 
 $(3)/stamps/mask_eco.sha256: $(4) $(MASK_PATCH_TCL) $(3)/mask_eco/spare_plan.tcl FORCE
 	$$(call refresh,$(2)/final/$(DESIGN).odb $(2)/final/$(DESIGN)_slow.spef $(2)/final/$(DESIGN)_fast.spef \
@@ -78,10 +78,13 @@ mask-views-grade: mask-eco-grade
 # macros and grid against the start, hold cells and the noise estimate.
 # $(1): configuration, $(2): ECO folder, $(3): start folder, $(4): sign-off
 # run, $(5): functional constraints
-define mask_signoff
+define mask_signoff_command
 	python3 scripts/power_sources.py $(2)/final/$(DESIGN).def signoff/$(4)_power.toml --window stream_start_ns stream_end_ns
 	python3 scripts/frozen_except.py $(2)/mask_eco/changes.txt --config $(1)
 	signoff run $(1) -j $(THREADS) $(SIGNOFF_FLAGS)
+endef
+
+define mask_signoff_scripts
 	SDC_FILE=$(abspath $(5)) $(call METAL_ECO_CHECKS,$(MASK_BUILD),$(2),$(4)) RESET_BENCH=$(MASK_RESET_BENCH) \
 	  RTL_FILES="$(MASK_SOURCES)" CLOCK_SLEW_MODES="func:$(5) shift:$(METAL_ECO_SDC)" CLOCK_SLEW_BAD_MODE=func:$(5) \
 	  check-reset check-reset-netlist check-clock-slew check-clock-slew-bad
@@ -96,10 +99,27 @@ define mask_signoff
 	@SDC_FILE=$(abspath $(5)) $(call recover_noise,$(2),$(METAL_ECO_RFI))
 endef
 
-.PHONY: mask-signoff-rfi mask-signoff-grade
+.PHONY: mask-signoff-rfi mask-signoff-grade signoff-command-mask-rfi signoff-command-mask-grade \
+        signoff-scripts-mask-rfi signoff-scripts-mask-grade
 
 mask-signoff-rfi: mask-eco-rfi mask-views-rfi mask-bench-files rfi-metal-eco
-	$(call mask_signoff,signoff/$(DESIGN)_rfi_mask.toml,$(MASK_ECO_RFI),$(RECOVER_RFI),$(DESIGN)_rfi_mask,$(RFI_SDC))
+	$(call mask_signoff_command,signoff/$(DESIGN)_rfi_mask.toml,$(MASK_ECO_RFI),$(RECOVER_RFI),$(DESIGN)_rfi_mask,$(RFI_SDC))
+	$(call mask_signoff_scripts,signoff/$(DESIGN)_rfi_mask.toml,$(MASK_ECO_RFI),$(RECOVER_RFI),$(DESIGN)_rfi_mask,$(RFI_SDC))
 
 mask-signoff-grade: mask-eco-grade mask-views-grade mask-bench-files rfi-metal-eco
-	$(call mask_signoff,signoff/$(DESIGN)_150_mask.toml,$(MASK_ECO_GRADE),$(GRADE_BUILD),$(DESIGN)_150_mask,$(GRADE_SDC))
+	$(call mask_signoff_command,signoff/$(DESIGN)_150_mask.toml,$(MASK_ECO_GRADE),$(GRADE_BUILD),$(DESIGN)_150_mask,$(GRADE_SDC))
+	$(call mask_signoff_scripts,signoff/$(DESIGN)_150_mask.toml,$(MASK_ECO_GRADE),$(GRADE_BUILD),$(DESIGN)_150_mask,$(GRADE_SDC))
+
+# The same steps without their prerequisites, for a make that has built
+# every layout first and runs the commands side by side
+signoff-command-mask-rfi:
+	$(call mask_signoff_command,signoff/$(DESIGN)_rfi_mask.toml,$(MASK_ECO_RFI),$(RECOVER_RFI),$(DESIGN)_rfi_mask,$(RFI_SDC))
+
+signoff-command-mask-grade:
+	$(call mask_signoff_command,signoff/$(DESIGN)_150_mask.toml,$(MASK_ECO_GRADE),$(GRADE_BUILD),$(DESIGN)_150_mask,$(GRADE_SDC))
+
+signoff-scripts-mask-rfi:
+	$(call mask_signoff_scripts,signoff/$(DESIGN)_rfi_mask.toml,$(MASK_ECO_RFI),$(RECOVER_RFI),$(DESIGN)_rfi_mask,$(RFI_SDC))
+
+signoff-scripts-mask-grade:
+	$(call mask_signoff_scripts,signoff/$(DESIGN)_150_mask.toml,$(MASK_ECO_GRADE),$(GRADE_BUILD),$(DESIGN)_150_mask,$(GRADE_SDC))

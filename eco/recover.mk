@@ -82,6 +82,19 @@ recover_hold_cells = $(MAKE) --no-print-directory hold-cells FLOW_SETTINGS_FILE=
 
 recover-signoff: recover-final recover-views power-sources metal-eco
 	signoff run signoff/$(DESIGN)_recover.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(RECOVER_SCRIPTS)
+
+# The same steps without their prerequisites, for a make that has built
+# every layout first and runs the commands side by side
+.PHONY: signoff-command-recover signoff-scripts-recover
+
+signoff-command-recover:
+	signoff run signoff/$(DESIGN)_recover.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-scripts-recover:
+	$(RECOVER_SCRIPTS)
+
+define RECOVER_SCRIPTS
 	$(call METAL_ECO_CHECKS,$(RECOVER_BASE),$(RECOVER_BASE),$(DESIGN)_recover) \
 	  check-reset check-reset-netlist check-scan check-clock-slew check-clock-slew-bad
 	python3 scripts/correlate_slack.py --flow $(RECOVER_BASE)/final --signoff build/signoff/$(DESIGN)_recover/timing/func \
@@ -93,6 +106,7 @@ recover-signoff: recover-final recover-views power-sources metal-eco
 	@$(call recover_frozen_bad,$(RECOVER_BASE),$(METAL_ECO_BASE))
 	$(call recover_hold_cells,$(RECOVER_BASE),$(DESIGN)_recover)
 	@$(call recover_noise,$(RECOVER_BASE),$(METAL_ECO_BASE))
+endef
 
 rfi-recover-signoff: rfi-recover-final rfi-recover-views rfi-bench-files rfi-metal-eco
 	@$(RFI_POWER_SOURCES)

@@ -133,7 +133,22 @@ proc disconnect_pin {iterm} {
   }
 }
 
+# Netlist names hold bus brackets as plain characters, which the database
+# keeps escaped, as the start netlist's names are
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  return $inst
+}
+
 proc new_net {name} {
+  set name [db_name $name]
   set net [$::block findNet $name]
   if {$net ne "NULL"} {
     error "mask eco: net $name exists already"
@@ -142,6 +157,7 @@ proc new_net {name} {
 }
 
 proc new_inst {master_name name} {
+  set name   [db_name $name]
   set master [$::db findMaster $master_name]
   if {$master eq "NULL"} {
     error "mask eco: no master $master_name"
@@ -210,7 +226,7 @@ proc patch_net {net_name} {
   switch [lindex $origin 0] {
     register {
       lassign $origin kind inst_name pin
-      set inst [$::block findInst $inst_name]
+      set inst [find_inst $inst_name]
       if {$inst eq "NULL"} {
         error "mask eco: leaf register $inst_name is not in the layout"
       }
@@ -219,7 +235,7 @@ proc patch_net {net_name} {
     net {
       lassign $origin kind start_net driver pin
       set net "NULL"
-      set inst [$::block findInst $driver]
+      set inst [find_inst $driver]
       if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
         set net [[$inst findITerm $pin] getNet]
       }
@@ -247,7 +263,7 @@ proc patch_net {net_name} {
 
 foreach entry $eco_gates {
   lassign $entry name master pins
-  set inst [$block findInst eco_mask_$name]
+  set inst [find_inst eco_mask_$name]
   foreach {pin net_name} $pins {
     set iterm [$inst findITerm $pin]
     if {[$iterm isInputSignal]} {
@@ -263,7 +279,7 @@ foreach entry $eco_gates {
 set old_inputs {}
 foreach entry $eco_changed {
   lassign $entry name pin net_name
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   if {$inst eq "NULL"} {
     error "mask eco: changed register $name is not in the layout"
   }
@@ -509,7 +525,7 @@ foreach entry $new_registers {
   set here [dict get $location [$inst getName]]
   set reset_nets [dict create]
   foreach name $templates {
-    set template [$block findInst $name]
+    set template [find_inst $name]
     if {$template ne "NULL" && [[$template findITerm RESET_B] getNet] ne "NULL"} {
       set net [[$template findITerm RESET_B] getNet]
       dict set reset_nets [$net getName] $net
@@ -836,6 +852,7 @@ foreach anchor $spare_anchors {
 }
 foreach inst $spare_insts {
   $inst setDoNotTouch 1
+  dict set location [$inst getName] [$inst getOrigin]
 }
 puts "mask eco: $group spare groups, [llength $spare_insts] cells"
 
@@ -868,6 +885,13 @@ foreach inst $added_insts {
 foreach entry [lrange [lsort -real -decreasing -index 1 $displacements] 0 4] {
   puts [format "mask eco: %s legalized %.1f um from its target (%.1f, %.1f)" {*}$entry]
 }
+set spare_moved 0.0
+foreach inst $spare_insts {
+  lassign [dict get $location [$inst getName]] x y
+  lassign [$inst getOrigin] placed_x placed_y
+  set spare_moved [expr {max($spare_moved, (abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu))}]
+}
+puts [format "mask eco: spare cells legalized at most %.1f um from their places in the group" $spare_moved]
 
 # ---------------------------------------------------------------------------
 # Routing
