@@ -27,7 +27,7 @@ export NUM_CORES   := $(THREADS)
 FLOW_SETTINGS_FILE ?=
 export FLOW_SETTINGS_FILE
 
-.PHONY: signoff-1.0 signoff-1.1 ci all synth floorplan floorplan-def pdn place signoff-base clock-tree correlation cts route eco final views signoff bench early trial \
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.3 ci all synth floorplan floorplan-def pdn place signoff-base clock-tree correlation cts route eco final views signoff bench early trial \
         check-tools model-test check-floorplan check-floorplan-bad picture readme-picture power-sources layout-checks clean FORCE
 
 all: final views
@@ -229,6 +229,11 @@ include tests/formal/formal.mk
 include eco/metal_eco.mk
 include eco/recover.mk
 include eco/spol_150.mk
+include eco/mask.mk
+include eco/tb_mask.mk
+include eco/mask_eco.mk
+include eco/stream_power.mk
+include eco/mask_checks.mk
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -254,17 +259,91 @@ layout-checks: $(FINAL_DB)
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# Each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS := check-tools model-test bench grade-bench formal final recover-final grade-route early check-floorplan \
-            check-floorplan-bad layout-checks equiv equiv-layout
+# Steps run side by side, each in a make of its own with a pinned thread
+# count, and each runs even when another failed. The last line counts them.
+CI_STEPS := check-tools model-test formal bench mask-bench final layout-checks early check-floorplan \
+            check-floorplan-bad equiv equiv-layout
+CI_LOGS  := build/ci
+CI_JOBS  := $(addprefix ci-,$(CI_STEPS))
 
+.PHONY: $(CI_JOBS)
+
+# Threads of each step. No more than 15 are busy at any time, because final,
+# mask-bench, bench and the quick steps start together (6 + 4 + 3 + 2), and
+# layout-checks and the short layout steps take the place of final and the
+# quick steps (6 + 2).
+CI_THREADS.check-tools         := 2
+CI_THREADS.model-test          := 2
+CI_THREADS.formal              := 2
+CI_THREADS.bench               := 3
+CI_THREADS.mask-bench          := 4
+CI_THREADS.final               := 6
+CI_THREADS.layout-checks       := 6
+CI_THREADS.early               := 2
+CI_THREADS.check-floorplan     := 2
+CI_THREADS.check-floorplan-bad := 2
+CI_THREADS.equiv               := 2
+CI_THREADS.equiv-layout        := 2
+
+# Order of the steps. A step waits only for those that CI_STEPS holds.
+ci_steps = $(addprefix ci-,$(filter $(1),$(CI_STEPS)))
+
+ci-model-test:          | $(call ci_steps,check-tools)
+ci-formal:              | $(call ci_steps,model-test)
+ci-layout-checks:       | $(call ci_steps,final)
+ci-early:               | $(call ci_steps,final formal)
+ci-check-floorplan:     | $(call ci_steps,final early)
+ci-check-floorplan-bad: | $(call ci_steps,final check-floorplan)
+ci-equiv:               | $(call ci_steps,final check-floorplan-bad)
+ci-equiv-layout:        | $(call ci_steps,final equiv)
+
+# Steps that read the base layout. Every stage stamp is refreshed on each
+# make, so two of them must never make the layout's files at once. Once
+# final has passed, they take its netlist, placement and final database as
+# made (-o) and run side by side. Otherwise each makes its own inputs, one
+# at a time under a lock, so that none reads a layout left from an earlier run.
+CI_LAYOUT_STEPS := early check-floorplan check-floorplan-bad layout-checks equiv equiv-layout
+CI_LAYOUT_MADE  := $(addprefix -o ,$(SYNTH_NETLIST) $(PLACE_DB) $(PLACE_DB:.odb=.def) $(FINAL_DB))
+CI_LAYOUT_READ   = if grep -q '^passed' $(CI_LOGS)/final.status 2> /dev/null; then command="$$command $(CI_LAYOUT_MADE)"; \
+                   else command="flock $(CI_LOGS)/layout.lock $$command $(CI_LAYOUT_INPUT.$*)"; fi;
+
+# equiv-layout has only the netlist as its prerequisite, so it is given the
+# final database to make first
+CI_LAYOUT_INPUT.equiv-layout := $(FINAL_DB)
+
+# Every thread count of a step's make is pinned, two where the table has
+# none. The layout netlist of equiv-layout is the one that layout-checks reads.
+ci_threads  = $(or $(CI_THREADS.$(1)),2)
+CI_SETTINGS = THREADS=$(1) FORMAL_THREADS=$(1) EQUIV_THREADS=$(1) CHECK_THREADS=$(1) EQUIV_LAYOUT_DB=$(FINAL_DB)
+
+# A step's make runs one job at a time, so it gets no job slots of the
+# scheduler's
+CI_FLAGS = $(filter-out -j% --jobserver-auth=% --jobserver-fds=%,$(MAKEFLAGS))
+
+$(CI_JOBS): ci-%:
+	@mkdir -p $(CI_LOGS); log=$(CI_LOGS)/$*.log; start=$$(date +%s); \
+	command="$(MAKE) --no-print-directory $(call CI_SETTINGS,$(call ci_threads,$*))"; \
+	$(if $(filter $*,$(CI_LAYOUT_STEPS)),$(CI_LAYOUT_READ)) \
+	echo "=== $*: started, $(call ci_threads,$*) threads"; \
+	echo "$$command $*" > $$log; \
+	if MAKEFLAGS="$(CI_FLAGS)" $$command $* >> $$log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$verdict $$seconds" > $(CI_LOGS)/$*.status; \
+	echo "=== $*: $$verdict after $$seconds s"
+
+# Logs of the failed steps, then a verdict a step and the count
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
+	$(MAKE) --no-print-directory -j $(words $(CI_JOBS)) $(CI_JOBS) || echo "=== scheduler ended with an error"; \
+	passed=0; failed=0; table=""; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step: FAILED"; fi; \
+	  verdict=FAILED; seconds=0; \
+	  [ -f $(CI_LOGS)/$$step.status ] && read verdict seconds < $(CI_LOGS)/$$step.status; \
+	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== log of $$step ($(CI_LOGS)/$$step.log)"; cat $(CI_LOGS)/$$step.log 2> /dev/null || true; fi; \
+	  table="$$table$$(printf '%-7s %-20s %5d s' $$verdict $$step $$seconds)\n"; \
 	done; \
+	printf "$$table"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -286,12 +365,33 @@ power-sources: $(FINAL_DB)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.3 from one checkout: release 1.2 of both revisions, each laid
-# out again with the settings of flow/recover.tcl and signed off against its
-# release 1.1 layout, which is built first, and the 150 MHz grade, signed
-# off against the final revision's release 1.2 layout. Each runs even when
-# another failed.
+# Release 1.4 from one checkout: release 1.2 of the base, and the final
+# revision and its 150 MHz grade with the stream mask, each an ECO of its
+# release 1.2 or 1.3 layout. The layouts, views and benches are built first
+# in one make, the three sign-off commands then run side by side at
+# SIGNOFF_THREADS each, and the project's scripts follow for each. Every
+# part runs even when another failed.
+SIGNOFF_LAYOUTS := recover-final recover-views power-sources metal-eco rfi-metal-eco mask-eco-rfi mask-views-rfi \
+                   mask-eco-grade mask-views-grade mask-bench-files
+SIGNOFF_PARTS   := recover mask-rfi mask-grade
+SIGNOFF_THREADS ?= 5
+
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory -j $(words $(SIGNOFF_PARTS)) THREADS=$(SIGNOFF_THREADS) \
+	    $(addprefix signoff-command-,$(SIGNOFF_PARTS)) || status=1; \
+	  for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory signoff-scripts-$$part || status=1; done; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "the base and both mask layouts signed off"; else echo "sign-off failed, see above"; fi; \
+	exit $$status
+
+# Release 1.3: release 1.2 of both revisions, each laid out again with the
+# settings of flow/recover.tcl and signed off against its release 1.1
+# layout, which is built first, and the 150 MHz grade, signed off against
+# the final revision's release 1.2 layout
+signoff-1.3:
 	@status=0; \
 	$(MAKE) --no-print-directory recover-signoff || status=1; \
 	$(MAKE) --no-print-directory rfi-recover-signoff || status=1; \

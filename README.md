@@ -214,14 +214,23 @@ Open, with reasons:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-test, the sign-off command's lock, design, bench, coverage and mutant
-checks for the base and for the 150 MHz grade (its testbench at 6.666 ns),
-the proofs of the surviving mutants, the release 1.0 flow at full size
-through routing, fill and GDS, the release 1.2 layout of the base, the
-grade's layout through detailed routing, the early sign-off, the floorplan
-check, the sign-off command's layout and timing checks on the final layout,
-and the equivalence of both netlists with the RTL. Stages rebuild only when
-the content of their inputs changes.
+self-test, the proofs of the surviving mutants, and the sign-off command's
+lock, design, bench, coverage and mutant checks on both shipped RTL
+revisions, the base and the final revision with the detector mask (`make
+mask-bench`). It lays out the base once at full size, through routing,
+fill and GDS (`make final`), and on that layout runs the early sign-off, the
+floorplan check and its must-fail run, the sign-off command's layout and
+timing checks, and the equivalence of the synthesized and layout netlists
+with the RTL.
+
+The steps run side by side, each in a make of its own with a fixed thread
+count, and the counts of the steps that run together add up to at most 15
+threads. Every step runs even when another failed and writes its log to
+`build/ci/`. The logs of the failed steps are printed, and the last line
+counts the steps that passed and failed. The other layouts, the sign-off of
+each layout with the project's own scripts, the 150 MHz grade's testbench,
+the views and the release runs are left to `make signoff`. Stages rebuild
+only when the content of their inputs changes.
 
 ```
 make bench            # lock, design, bench, coverage and mutants
