@@ -75,7 +75,8 @@ mask-views-grade: mask-eco-grade
 # changes. After it, every project script runs on the ECO layout: reset on
 # RTL and netlist, clock edges, flow against sign-off, scan trace and shift,
 # floorplan with the ECO's utilization, spare reach, shift and capture,
-# macros and grid against the start, hold cells and the noise estimate.
+# macros and grid against the start, hold cells, the noise estimate, and
+# the frozen check on a copy with one unlisted start cell moved.
 # $(1): configuration, $(2): ECO folder, $(3): start folder, $(4): sign-off
 # run, $(5): functional constraints
 define mask_signoff_command
@@ -90,28 +91,33 @@ define mask_signoff_scripts
 	  check-reset check-reset-netlist check-clock-slew check-clock-slew-bad
 	python3 scripts/correlate_slack.py --flow $(2)/final --signoff build/signoff/$(4)/timing/func \
 	  --limit 0.030 | tee $(2)/final/correlation.txt
-	SDC_FILE=$(abspath $(5)) $(call mask_checks,$(2),$(3))
+	$(call mask_checks,$(2),$(3))
 	$(call shift_timing,$(2),build/signoff/$(4)/parasitics,$(2)/final)
 	@$(call shift_timing_bad,$(2),build/signoff/$(4)/parasitics,$(2)/final)
 	@$(call recover_frozen,$(2),$(3))
 	@$(call recover_frozen_bad,$(2),$(3))
 	SDC_FILE=$(abspath $(5)) $(call recover_hold_cells,$(2),$(4))
 	@SDC_FILE=$(abspath $(5)) $(call recover_noise,$(2),$(METAL_ECO_RFI))
+	@$(call mask_frozen_bad,$(1),$(2))
 endef
 
 .PHONY: mask-signoff-rfi mask-signoff-grade signoff-command-mask-rfi signoff-command-mask-grade \
         signoff-scripts-mask-rfi signoff-scripts-mask-grade
 
 mask-signoff-rfi: mask-eco-rfi mask-views-rfi mask-bench-files rfi-metal-eco
-	$(call mask_signoff_command,signoff/$(DESIGN)_rfi_mask.toml,$(MASK_ECO_RFI),$(RECOVER_RFI),$(DESIGN)_rfi_mask,$(RFI_SDC))
-	$(call mask_signoff_scripts,signoff/$(DESIGN)_rfi_mask.toml,$(MASK_ECO_RFI),$(RECOVER_RFI),$(DESIGN)_rfi_mask,$(RFI_SDC))
+	$(MAKE) --no-print-directory signoff-command-mask-rfi
+	$(MAKE) --no-print-directory signoff-scripts-mask-rfi
 
 mask-signoff-grade: mask-eco-grade mask-views-grade mask-bench-files rfi-metal-eco
-	$(call mask_signoff_command,signoff/$(DESIGN)_150_mask.toml,$(MASK_ECO_GRADE),$(GRADE_BUILD),$(DESIGN)_150_mask,$(GRADE_SDC))
-	$(call mask_signoff_scripts,signoff/$(DESIGN)_150_mask.toml,$(MASK_ECO_GRADE),$(GRADE_BUILD),$(DESIGN)_150_mask,$(GRADE_SDC))
+	$(MAKE) --no-print-directory signoff-command-mask-grade
+	$(MAKE) --no-print-directory signoff-scripts-mask-grade
 
 # The same steps without their prerequisites, for a make that has built
-# every layout first and runs the commands side by side
+# every layout first and runs the commands side by side. The layout
+# scripts read the functional constraints from SDC_FILE.
+signoff-command-mask-rfi signoff-scripts-mask-rfi: export SDC_FILE := $(abspath $(RFI_SDC))
+signoff-command-mask-grade signoff-scripts-mask-grade: export SDC_FILE := $(abspath $(GRADE_SDC))
+
 signoff-command-mask-rfi:
 	$(call mask_signoff_command,signoff/$(DESIGN)_rfi_mask.toml,$(MASK_ECO_RFI),$(RECOVER_RFI),$(DESIGN)_rfi_mask,$(RFI_SDC))
 
@@ -123,3 +129,27 @@ signoff-scripts-mask-rfi:
 
 signoff-scripts-mask-grade:
 	$(call mask_signoff_scripts,signoff/$(DESIGN)_150_mask.toml,$(MASK_ECO_GRADE),$(GRADE_BUILD),$(DESIGN)_150_mask,$(GRADE_SDC))
+
+# ---------------------------------------------------------------------------
+# Frozen check on a must-fail copy
+# ---------------------------------------------------------------------------
+
+# The sign-off command's frozen check on a copy of an ECO layout with one
+# start cell that the exceptions do not list moved by one site must fail
+# on placement. $(1): configuration, $(2): ECO folder
+mask_frozen_bad = mkdir -p $(2)/frozen_bad && \
+	python3 scripts/frozen_bad.py $(1) $(2)/final/$(DESIGN).def $(2)/frozen_bad && \
+	if signoff run $(2)/frozen_bad/frozen_bad.toml -j $(THREADS) --only frozen --out $(2)/frozen_bad/run \
+	     > $(2)/frozen_bad/run.log 2>&1; then \
+	  echo "frozen check passed a copy with a start cell moved"; exit 1; \
+	elif grep -q 'fail placement: 1 change' $(2)/frozen_bad/run.log; then \
+	  grep 'fail placement' $(2)/frozen_bad/run.log; echo "frozen check failed the copy with a start cell moved, as it must"; \
+	else echo "frozen check failed the copy for another reason, see $(2)/frozen_bad/run.log"; exit 1; fi
+
+.PHONY: mask-frozen-bad-rfi mask-frozen-bad-grade
+
+mask-frozen-bad-rfi:
+	@$(call mask_frozen_bad,signoff/$(DESIGN)_rfi_mask.toml,$(MASK_ECO_RFI))
+
+mask-frozen-bad-grade:
+	@$(call mask_frozen_bad,signoff/$(DESIGN)_150_mask.toml,$(MASK_ECO_GRADE))
