@@ -33,6 +33,23 @@ spol_150,setup_slack_ns,0.1731
 spol_150,synth_cells,96017
 spol_150,timed_endpoints,65063
 spol_150,wire_length_um,6.44e+06
+spol_150_mask,bench_bins_per_sideband,256
+spol_150_mask,bench_cycles_per_spectrum,512
+spol_150_mask,bench_stream_end_ns,470340
+spol_150_mask,bench_stream_start_ns,301063
+spol_150_mask,cell_area_um2,1.76212e+06
+spol_150_mask,core_area_um2,6.43185e+06
+spol_150_mask,die_area_um2,6.55316e+06
+spol_150_mask,excepted_endpoints,2062
+spol_150_mask,exceptions,7
+spol_150_mask,hold_slack_ns,0.053112
+spol_150_mask,max_delays_ns,33.9996
+spol_150_mask,period_ns,6.666
+spol_150_mask,power_mw,374.704
+spol_150_mask,setup_slack_ns,0.166153
+spol_150_mask,synth_cells,96191
+spol_150_mask,timed_endpoints,65091
+spol_150_mask,wire_length_um,6.50376e+06
 spol_metal_eco,bench_bins_per_sideband,256
 spol_metal_eco,bench_cycles_per_spectrum,512
 spol_metal_eco,bench_stream_end_ns,542424
@@ -84,6 +101,23 @@ spol_rfi,setup_slack_ns,0.385633
 spol_rfi,synth_cells,96017
 spol_rfi,timed_endpoints,52972
 spol_rfi,wire_length_um,6.40644e+06
+spol_rfi_mask,bench_bins_per_sideband,256
+spol_rfi_mask,bench_cycles_per_spectrum,512
+spol_rfi_mask,bench_stream_end_ns,542732
+spol_rfi_mask,bench_stream_start_ns,347402
+spol_rfi_mask,cell_area_um2,1.74044e+06
+spol_rfi_mask,core_area_um2,6.43185e+06
+spol_rfi_mask,die_area_um2,6.55316e+06
+spol_rfi_mask,excepted_endpoints,2062
+spol_rfi_mask,exceptions,7
+spol_rfi_mask,hold_slack_ns,0.052143
+spol_rfi_mask,max_delays_ns,34.6152
+spol_rfi_mask,period_ns,7.692
+spol_rfi_mask,power_mw,322.739
+spol_rfi_mask,setup_slack_ns,0.05782
+spol_rfi_mask,synth_cells,96191
+spol_rfi_mask,timed_endpoints,65091
+spol_rfi_mask,wire_length_um,6.4719e+06
 spol_rfi_metal_eco,bench_bins_per_sideband,256
 spol_rfi_metal_eco,bench_cycles_per_spectrum,512
 spol_rfi_metal_eco,bench_stream_end_ns,542732
