@@ -537,3 +537,101 @@ revision's release 1.2 footprint (run grade_trial_01).
        clock-edge limit (run grade_trial_01).
      - Read slack of all eight 512-word macros at slow in run
        grade_signoff_01.
+
+6 Review of Release 1.3 and of the Stream Mask ECO
+==================================================
+
+What landed for release 1.3 was read at commit a3beec6 (the README, runs
+grade_trial_01, grade_signoff_01, power_diagnosis_01 and signoff_07, the
+pending list, the configurations and the grade's picture), and the plan's
+section on the stream mask was reviewed in the same way as the plan. The K
+items come from the reading, the M items from the review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - Every power figure handed over is taken over the whole workload,
+       which loads memories over AXI4-Lite for 63% of its window, so the
+       power of the mission mode, a sustained stream, is not measured and
+       the static drop is checked at a third of it.
+     - Serious
+     - The ECO configurations take power and drop over the stream window
+       (``power.from_ns`` and ``power.to_ns`` name the workload run's
+       ``stream_start_ns`` and ``stream_end_ns``), the base's release 1.2
+       layout is measured over the same window, and the macro estimate
+       runs on it too. README and integration notes give the stream
+       figures, with the whole workload beside them.
+     - Runs stream_power_01, mask_signoff_01 and mask_signoff_150_01.
+   * - K2
+     - CI took 61 minutes against an aim of 30, its steps one after
+       another at 8 threads on a 15-core machine.
+     - Minor
+     - The steps run side by side at pinned thread counts (at most 15
+       threads), with one full-size flow and the bench, coverage and
+       mutants of each shipped RTL.
+     - Run ci_01.
+   * - M1
+     - About 150 spare flops with clock and scan pins tied fail the
+       floorplan and scan check (scan input from a tie cell, not on a
+       chain) and the scan-shift trace.
+     - Serious
+     - Both checks tell a spare flop (spare name, clock and scan enable
+       tied, output unloaded) from a functional flop off its chain, count
+       spares apart, and still fail any other flop off a chain.
+     - Runs mask_signoff_01 and mask_signoff_150_01 (152 spares counted
+       apart on each), with must-fail copies with one functional flop off
+       its chain.
+   * - M2
+     - Copying the changed cones sweeps start cells, which the frozen
+       placement item counts as removed, and the ECO stage of release 1.2
+       runs power recovery and upsizing, which resize and may move start
+       cells.
+     - Serious
+     - Power recovery off; start cells dont_touch and locked through
+       repair, so that none is resized or moved; the clock-edge step
+       looks only at the leaves of the new registers. Swept cells, new
+       registers and spare flops are listed under ``except`` from the
+       ECO's own list of changes, which make compares with the
+       configuration before each run.
+     - Runs mask_eco_01 and mask_signoff_01 (frozen check, and its
+       must-fail copy with one unlisted start cell moved by one site).
+   * - M3
+     - Release 1.2 ignores bits [4:1] on write, so software that enables
+       blanking with an all-ones word masks every stream in release 1.4,
+       and ``ID`` cannot tell the two apart.
+     - Minor
+     - ``ID`` becomes 0x53504C03, and the interface states the new bits
+       and what software for the 1.2 map must write.
+     - Run mask_bench_01 (``ID`` read, all ones read back as 0x1F, all
+       streams masked with ``ACCEPTED`` equal to L).
+   * - M4
+     - Masking only the frame flag and the current rejection lets a masked
+       stream's frame-end window reject spectra f+1 to f+3 through the
+       earlier-frame flags.
+     - Minor
+     - One masked flag in all three uses.
+     - Run mask_bench_01 (case ``mask_frame_end``: only window 7 of
+       stream 3 flagged in frame f, spectra f to f+3 accepted).
+   * - M5
+     - The floorplan check of an ECO reads the start's floorplan and would
+       print 53.67% whatever is added; one point of the rows is 0.0294
+       mm2.
+     - Minor
+     - The ECO's utilization is the start's cells plus the added less the
+       removed, over the same 2,944,543 um2 of rows.
+     - Runs mask_signoff_01 and mask_signoff_150_01 (54.48% and 54.50%),
+       with a must-fail copy one point over 56%.
+   * - M6
+     - Four flops added to the nearest chains could leave 794 against 791.
+     - Minor
+     - Shortest ``clk`` chains first, then the nearest; the scan trace
+       fails when the ``clk`` chains differ by more than one flop.
+     - Run mask_eco_01 (14 chains of 792 and one of 793 in each layout),
+       with a must-fail copy with one flop moved between chains.

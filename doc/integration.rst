@@ -249,6 +249,9 @@ from the 1.2 netlist. The table below gives the chain lengths.
    * - final
      - 15 of 791 or 792 flops
      - 98 flops
+   * - final with the mask, and its 150 MHz grade (release 1.4)
+     - 14 of 792 flops and 1 of 793
+     - 98 flops
 
 A test raises ``test_mode`` and keeps it high for the whole test, and runs
 both clocks at 20 MHz in phase. It shifts with ``scan_en`` high and
@@ -414,7 +417,7 @@ read back: at every read-back corner and mode the models' port timing is
 within 5.1 ps of the flat timing on the pessimistic side and 0.1 ps on the
 optimistic side, and the abstract's 321 pins equal the DEF's.
 
-10 Estimated or Not Checked
+11 Estimated or Not Checked
 ===========================
 
 - The SRAM timing rests on the kit's SRAM Liberty views, which have no

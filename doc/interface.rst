@@ -455,7 +455,8 @@ on write.
    * - ``ID``
      - 31:0
      - identifier
-     - 0x53504C01 in the base revision, 0x53504C02 in the final revision
+     - 0x53504C01 in the base revision, 0x53504C02 in the final revision,
+       0x53504C03 in the final revision with the stream mask (release 1.4)
 
 The value of ``LENGTH`` is bits [14:0] of the written word after the byte
 strobes are applied. A value of 0 or above 16,384 is refused with SLVERR and
@@ -481,7 +482,8 @@ the acceptance rule are defined in the Zeolite-SPOL Specification, section 9.
      - ``RFI_CONTROL``
      - read, write stopped only
      - 0
-     - [0] blanking enable
+     - [0] blanking enable; [4:1] stream mask, bit 1 + s set takes stream s
+       out of the acceptance rule (release 1.4; reads 0 before it)
    * - 0x2024
      - ``RFI_THRESHOLD``
      - read, write stopped only
@@ -493,6 +495,15 @@ the acceptance rule are defined in the Zeolite-SPOL Specification, section 9.
      - 0
      - [14:0] accepted spectra of the last drained integration, 0 to 16,384,
        cleared by START
+
+Bits [4:0] of ``RFI_CONTROL`` are written together under byte strobe 0, and
+only while the block is stopped. A write in ACQUIRE, RUN or DRAIN is refused
+with SLVERR and changes neither the enable nor the mask. Bits [31:5] read 0.
+Stream s is the stream in bits [8s+7:8s] of ``sample_data``. A masked
+stream's windows are still measured and its running average still updated,
+but its flags reject no spectrum. With blanking disabled the mask has no
+effect, and with the mask clear the acceptance rule is that of releases 1.0
+to 1.3. Software can tell the two register maps apart by ``ID`` (section 9).
 
 A write of ``RFI_THRESHOLD`` below 24 is refused with SLVERR and leaves the
 register unchanged. As for ``LENGTH``, the range is checked on the value
@@ -692,3 +703,35 @@ After reset the block is in STOPPED with ``LENGTH`` = 1, ``SHIFT`` = 0x1FF and
 and ``ACCEPTED`` take the values of section 6.3. The sample input is ignored
 until a START. Memory contents are not changed by reset. There is no way to
 reset one domain alone.
+
+9 Register Map Revisions
+========================
+
+The register map changed twice. The table below lists each revision of the
+map with its ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - ``ID``
+     - Release
+     - Change
+   * - 0x53504C01
+     - 1.0, base
+     - First map: ``CONTROL``, ``STATUS``, ``LENGTH``, ``SHIFT``, ``ID`` and
+       the two coefficient memories.
+   * - 0x53504C02
+     - 1.0, final revision
+     - ``RFI_CONTROL`` (bit 0), ``RFI_THRESHOLD`` and ``ACCEPTED`` at 0x2020
+       to 0x2028.
+   * - 0x53504C03
+     - 1.4, final revision and its 150 MHz grade
+     - ``RFI_CONTROL`` bits [4:1] hold the stream mask.
+
+Releases before 1.4 ignore bits [4:1] of a write to ``RFI_CONTROL``. Software
+written for the 0x53504C02 map that enables blanking with an all-ones word
+would mask every stream on a 0x53504C03 block and so turn blanking off
+without notice. Software for the 0x53504C02 map must therefore write 0 to
+bits [4:1], and software for the new map writes the mask deliberately and
+reads ``ID`` first.

@@ -950,6 +950,31 @@ The accepted count of an integration (0 to L) is latched when the drain of
 its totals begins, and it is read with the totals it belongs to. This includes
 the final drain after a stop.
 
+9.4 Stream Mask
+---------------
+
+A receiver with one faulty, oscillating or saturated mixer output flags in
+most frames on that stream, and the rule of section 9.3 then rejects nearly
+every spectrum. Release 1.4 adds a mask of four bits, ``RFI_CONTROL`` bits
+[4:1]. Bit 1 + s set takes stream s (s = 0 to 3, in the sample port's order)
+out of the acceptance rule. The masked stream's windows are still measured,
+its flag is still formed and its average is still updated by the rule of
+section 9.2, but its flag rejects no spectrum. With blanking enabled, a
+complete spectrum f is accepted when no window of frames f-3 to f is
+flagged on an unmasked stream. With all mask bits clear the function equals
+that of releases 1.0 to 1.3, and with blanking disabled the mask has no
+effect.
+
+The mask is applied behind the detector's registered decision flag. One
+masked flag replaces the raw flag in every use on the acceptance side: the
+flag of the current frame, the rejection of the current frame and the flags
+of the three earlier frames. A masked stream's flag in the last window of
+frame f therefore rejects none of spectra f to f+3. The average update keeps
+the unmasked flag. The mask is written only while the block is stopped, and
+the detectors restart at each acquisition, so no acquisition sees two mask
+values. ``ID`` reads 0x53504C03 in release 1.4, as the Zeolite-SPOL Interface
+document gives in sections 6.3 and 9.
+
 10 150 MHz Grade
 ================
 
