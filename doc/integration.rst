@@ -417,6 +417,160 @@ read back: at every read-back corner and mode the models' port timing is
 within 5.1 ps of the flat timing on the pessimistic side and 0.1 ps on the
 optimistic side, and the abstract's 321 pins equal the DEF's.
 
+10 Release 1.4: Stream Mask and Spare Cells
+===========================================
+
+Release 1.4 ships the base revision's release 1.2 layout unchanged and the
+final revision and its 150 MHz grade with the per-stream detector mask. The
+two mask layouts are ECOs of the final revision's release 1.2 layout and of
+the grade's release 1.3 layout, so their outline, pins, pin order, macro
+placement, supply grid and clock tree equal those layouts' and the chip
+integration of sections 2 to 5 and 9 is unchanged. Every cell of the start
+layouts keeps its place but the 68 (69 in the grade) gates of the replaced
+cones, which were removed (run mask_eco_01).
+
+10.1 Register Map
+-----------------
+
+``RFI_CONTROL`` bits [4:1] hold the mask, and ``ID`` reads 0x53504C03. The
+interface document gives the fields in section 6.3 and the revisions of the
+map in section 9. Software written for the 0x53504C02 map must write 0 to
+``RFI_CONTROL`` bits [4:1].
+
+10.2 ECO Figures
+----------------
+
+The sign-off figures below come from runs mask_signoff_01 and
+mask_signoff_150_01, the rest from run mask_eco_01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Final revision 1.4
+     - Grade 1.4
+   * - cells added, removed, resized, moved
+     - 2,000, 68, 0, 0
+     - 2,065, 69, 0, 0
+   * - nets rerouted (sign-off's count)
+     - 1,504
+     - 1,573
+   * - repair rounds used
+     - 2 of 4
+     - 2 of 4
+   * - setup at slow, before and after (ns)
+     - +0.182, +0.058
+     - +0.173, +0.166
+   * - hold at fast, before and after (ns)
+     - +0.052, +0.052
+     - +0.053, +0.053
+   * - utilization, start + added - removed
+     - 54.48%
+     - 54.51%
+
+The four mask registers stand on ``clk`` leaves that had room under the
+fanout limit of 8, and no clock-tree cell changed. They went into the
+shortest ``clk`` chains first, so the chains now hold 792 flops and one 793,
+as section 6 gives.
+
+10.3 Spare Cells
+----------------
+
+Each layout holds 152 spare groups, named ``spare_NNN_*`` (NNN from 000 to
+151). The table below lists a group's cells. Every input is tied low by one
+of the group's three ``sg13g2_tielo`` cells, every output is open, and all
+cells are dont_touch. The flop's clock, scan enable, data and reset are tied
+low, so it is held in reset, on no clock tree and on no scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Instance
+     - Master
+     - Inputs tied to
+   * - ``spare_NNN_nand2_0``, ``_nand2_1``
+     - ``sg13g2_nand2_1``
+     - ``spare_NNN_low_0``
+   * - ``spare_NNN_nor2_0``, ``_nor2_1``
+     - ``sg13g2_nor2_1``
+     - ``spare_NNN_low_0``
+   * - ``spare_NNN_inv_0``, ``_inv_1``
+     - ``sg13g2_inv_1``
+     - ``spare_NNN_low_1``
+   * - ``spare_NNN_mux2``
+     - ``sg13g2_mux2_1``
+     - ``spare_NNN_low_1``
+   * - ``spare_NNN_buf``
+     - ``sg13g2_buf_1``
+     - ``spare_NNN_low_1``
+   * - ``spare_NNN_flop``
+     - ``sg13g2_sdfrbpq_1``
+     - ``spare_NNN_low_2``
+   * - ``spare_NNN_tie_0`` to ``_tie_2``
+     - ``sg13g2_tielo``
+     - (drive ``spare_NNN_low_0`` to ``_low_2``)
+
+A complete group stands within 192.8 um (Manhattan, to the group's farthest
+cell) of every standard-cell row site of the final revision, and within
+192.5 um in the grade (``scripts/spare_reach.py``). A metal-only change
+takes a group's inputs off its tie net and wires its outputs, so the base
+layers stay as they are.
+
+10.4 Power in the Mission Mode
+------------------------------
+
+The block's mission mode is a sustained stream. The power and the static
+drop below are the sign-off command's over the stream window of the power
+workload (between its figures ``stream_start_ns`` and ``stream_end_ns``,
+25,394 cycles with a sample in every one), at the typical corner. The SRAM
+figure comes from the access rates and the Liberty's energies, since the
+power check puts the accumulator planes 21 to 23% low (runs
+stream_power_01, mask_signoff_01 and mask_signoff_150_01). The whole
+workload, which loads the memories over AXI4-Lite for 63% of its window,
+stands beside it as the duty-cycled case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mW over the stream
+     - Base 1.2
+     - Final revision 1.4
+     - Grade 1.4
+   * - SRAM macros
+     - 152.6
+     - 152.6
+     - 176.1
+   * - registers
+     - 94.7
+     - 96.5
+     - 111.0
+   * - logic
+     - 46.4
+     - 45.6
+     - 53.5
+   * - clock network
+     - 29.1
+     - 32.6
+     - 39.3
+   * - total
+     - 323.4
+     - 327.6
+     - 380.3
+   * - static drop, worst rail
+     - 0.097%
+     - 0.087%
+     - 0.131%
+   * - whole workload, total
+     - 125.7
+     - 128.1
+     - 149.4
+
+The drop is the block's own, with each rail fed as in section 7, and leaves
+at least 2.86% of the 3% limit to the chip.
+
 11 Estimated or Not Checked
 ===========================
 

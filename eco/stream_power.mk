@@ -66,3 +66,20 @@ stream-macro-power:
 	if python3 scripts/macro_power.py $(POWER_BAD)/activity.tcl $(POWER_BAD)/netlist.v --period $$period > /dev/null; then \
 	  echo "macro estimate passed $(POWER_BAD)"; exit 1; \
 	else echo "macro estimate failed $(POWER_BAD), as it must"; fi
+
+# ---------------------------------------------------------------------------
+# Mask layouts over the whole workload
+# ---------------------------------------------------------------------------
+
+# The mask configurations take power over the stream. Their duty-cycled
+# figure comes from copies that include the feed points without a window.
+# $(1): configuration, $(2): power file without a window, $(3): run folder
+workload_power = mkdir -p $(3) && \
+	sed 's|signoff/[a-z0-9_]*_mask_power.toml|$(2)|' $(1) > $(3)/workload.toml && \
+	signoff run $(3)/workload.toml -j $(THREADS) --only power,ir --out $(3)/run
+
+.PHONY: workload-power-mask
+
+workload-power-mask:
+	$(call workload_power,signoff/$(DESIGN)_rfi_mask.toml,signoff/$(DESIGN)_rfi_power.toml,$(STREAM_BUILD)/rfi_mask_workload)
+	$(call workload_power,signoff/$(DESIGN)_150_mask.toml,signoff/$(DESIGN)_150_power.toml,$(STREAM_BUILD)/grade_mask_workload)

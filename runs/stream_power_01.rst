@@ -286,3 +286,25 @@ printed before, as compared on the final revision's run.
   option fails rather than passes.
 - ``tests/cases/macro_power_bad`` runs only in ``make stream-macro-power``,
   which no CI step calls.
+
+8 Mask layouts over the whole workload
+--------------------------------------
+
+The mask configurations of release 1.4 take power over the stream (runs
+mask_signoff_01 and mask_signoff_150_01). For the duty-cycled case, the
+power and drop checks ran once more on copies of them that include the
+feed points without a window, at 3 threads each in the working tree of
+commit 7c7d759 (the copies are what ``make workload-power-mask`` writes),
+and ``scripts/macro_power.py`` ran on their activity:
+
+=============================================  ==================  ==================
+Figure, whole workload                         Final revision 1.4  Grade 1.4
+=============================================  ==================  ==================
+Power check total                              93.97 mW            109.97 mW
+SRAMs, power check                             20.55 mW            23.71 mW
+SRAMs, access rates                            54.70 mW            63.12 mW
+Corrected total                                128.1 mW            149.4 mW
+Static drop, worst rail                        0.042%              0.090%
+=============================================  ==================  ==================
+
+Both equal their start layouts' workload figures within 0.1 mW.

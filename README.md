@@ -10,7 +10,8 @@ controls over AXI4-Lite. The block `spol` is one flat level in IHP SG13G2 at
 and the final revision with RFI blanking, laid out in the base's frozen
 outline, pins, macro placement and supply grid. The final revision also
 comes in a 150 MHz grade, a drop-in in the same footprint for receivers with
-a wider IF band.
+a wider IF band. From release 1.4 the final revision and its grade carry a
+per-stream detector mask, added as a functional ECO of their routed layouts.
 
 <img src="doc/images/spol_routed.png" width="480" alt="Routed layout of spol">
 
@@ -19,7 +20,73 @@ signoff_06, drawn by `make readme-picture BUILD=build/spol_recover`): the
 SRAM macros in rows with the logic in the channels between them, the sample
 and result pins on the south edge, and the clock, reset, AXI4-Lite and scan
 pins on the west edge. The 150 MHz grade's layout is in
-`doc/images/spol_150_routed.png`.
+`doc/images/spol_150_routed.png`, and its release 1.4 layout with the mask
+and the spare cells in `doc/images/spol_150_mask_routed.png` (run
+mask_eco_01).
+
+## Release 1.4
+
+Release 1.4 ships three layouts: the base revision's release 1.2 layout,
+unchanged, and the final revision and its 150 MHz grade with the stream
+mask. `RFI_CONTROL` bits [4:1] take a faulty, oscillating or saturated
+mixer output out of the acceptance rule, so that blanking can stay on for
+the other streams, and `ID` reads 0x53504C03 (interface document, sections
+6.3 and 9). The mask is a patch on a copy of the final revision's RTL, and
+each layout is a functional ECO of its routed start layout: the final
+revision's release 1.2 layout at 7.692 ns and the grade's release 1.3
+layout at 6.666 ns. The patched RTL is synthesized, the cones of the
+changed registers are copied into the routed database, the old gates are
+swept, the new cells are placed in free sites with every start cell
+locked, and the touched nets are routed again. The same ECO lays 152
+spare groups, two NAND2, two NOR2, two inverters, a MUX2, a buffer and a
+scan flop each, with their inputs tied, so that a later change can be made
+in the metal layers. How the ECO ran is in run mask_eco_01.
+
+The figures come from commit 5c738c8: the sign-off command with `--record`
+on both mask configurations in its working tree (runs mask_signoff_01 and
+mask_signoff_150_01), followed by the project's scripts, and the power of
+the base's release 1.2 layout over the same stream window (run
+stream_power_01). Later commits add records, documents and the must-fail
+copy of the frozen check.
+
+| Target | Specification | Final revision 1.4 (1.2) | 150 MHz grade 1.4 (1.3) |
+|---|---|---|---|
+| Setup at slow corner, 5% OCV, extracted | slack >= 0 at 7.692 ns (6.666 ns) | +0.058 ns (+0.182) | +0.166 ns (+0.173) |
+| Hold at fast and slow corners | slack >= 0 | +0.052, +0.198 ns (+0.052, +0.198) | +0.053, +0.209 ns (+0.053, +0.209) |
+| Scan mode, 20 MHz, shift and capture with `scan_en` free | slack >= 0 | setup +24.06 ns, hold +0.052 ns | setup +23.97 ns, hold +0.053 ns |
+| Port budgets, electrical limits, throughput | met, 512 and 256 | met, 512 and 256 | met, 512 and 256 |
+| Clock edges on every clock pin, every corner and mode | 0.20 ns at slow | 0.179 ns worst (0.179) | 0.185 ns worst (0.185) |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | start cells kept but those listed | passed, 68 swept and 4 new registers listed | passed, 69 swept and 4 new registers listed |
+| Cells added, removed, resized, moved; nets rerouted | reported | 2,000, 68, 0, 0; 1,504 | 2,065, 69, 0, 0; 1,573 |
+| ECO rounds | one to spare | 2 of 4 | 2 of 4 |
+| Utilization, start + added - removed | at most 56% | 54.48% (53.67%) | 54.51% (53.67%) |
+| Spare reach, every row site | at most 200 um | 192.8 um, 152 groups | 192.5 um, 152 groups |
+| `clk` chains, `aclk` chain | within one flop | 14 of 792 and 1 of 793, 98 | 14 of 792 and 1 of 793, 98 |
+| Power over the stream, typical corner | reported | 327.6 mW (check: 322.7) | 380.3 mW (check: 374.7) |
+| Static drop per rail at the stream power | 3% | 0.087% | 0.131% |
+| Equivalence of the ECO netlist with the mask RTL's netlist | proved | proved | proved |
+| Router DRC, antennas, DRC, LVS | clean | clean | clean |
+| Reset nets flagged by the router's coupling estimate | none | none | none |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks incl. lock and frozen | SIGNOFF PASS, 30 checks incl. lock and frozen |
+
+The power handed over is the mission mode's, a sustained stream, taken by
+the power check between the figures `stream_start_ns` and
+`stream_end_ns` of the workload run; the whole workload, which loads the
+memories over AXI4-Lite for 63% of its window, is the duty-cycled case. The
+figures outside brackets take the macros from their access rates
+(`scripts/macro_power.py`); over the stream the check differs from them
+only for the eight accumulator planes, which it puts 21 to 23% low (run
+stream_power_01).
+
+| Group, mW over the stream (typical) | Base 1.2 | Final revision 1.4 | Grade 1.4 |
+|---|---|---|---|
+| SRAM macros, from access rates (check) | 152.6 (147.8) | 152.6 (147.8) | 176.1 (170.5) |
+| Registers | 94.7 | 96.5 | 111.0 |
+| Logic | 46.4 | 45.6 | 53.5 |
+| Clock network | 29.1 | 32.6 | 39.3 |
+| Total, corrected (check) | 323.4 (318.5) | 327.6 (322.7) | 380.3 (374.7) |
+| Static drop, worst rail | 0.097% | 0.087% | 0.131% |
+| Whole workload, corrected (check) | 125.7 (91.6) | 128.1 (94.0) | 149.4 (110.0) |
 
 ## Release 1.3
 
@@ -37,8 +104,8 @@ SIGNOFF_FLAGS=--record` in a checkout of it with the locked files beside
 it (run grade_signoff_01), which rebuilt the final revision's release 1.0,
 1.1 and 1.2 layouts DEF for DEF, laid out the grade, built and read back
 its views, and ran the sign-off command and every project script on it.
-A `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-a69bf96 with the locked files beside it then signed off release 1.2 of
+A `make signoff SIGNOFF_FLAGS=--record` (the release 1.3 set, now `make
+signoff-1.3`) from a clean checkout of commit a69bf96 with the locked files beside it then signed off release 1.2 of
 both revisions and the grade in one run, with the same figures, and
 rebuilt every release 1.0, 1.1 and 1.2 layout DEF for DEF (run
 signoff_07). The grade's release run (`signoff run ... --release`) in the
@@ -139,74 +206,69 @@ release_01 and rfi_release_01. Records of every run are in `runs/`.
 
 Closed:
 
-- The 150 MHz grade gives SIGNOFF PASS with the locked limits applied
-  (`signoff/spol_150.toml`, run grade_signoff_01), frozen against the final
-  revision's release 1.2 layout for ports, pins, pin order and outline, and
-  every project script passes on it: the four-state reset check on the RTL
-  and the netlist, scan shift through all 16 chains, the clock-edge limit
-  of 0.20 ns at every corner and mode (and its must-fail run), the
-  comparison of the flow's slack with sign-off's, the floorplan and scan
-  targets, shift and capture at slow and fast (and its must-fail run), the
-  frozen check of macros, pins, outline and grid (and its three must-fail
-  copies), the noise estimate (no net flagged; it fails on the release 1.1
-  layout, as it must) and the hold-cell report. Its views were built and
-  read back. Its ECO ended in round 2 of 4. Its release run in a clean
-  checkout of the same commit gave SIGNOFF PASS with nothing open and the
-  lock check applied (run release_05).
-- Both revisions of release 1.2 give SIGNOFF PASS with the locked limits
-  applied: `signoff/spol_recover.toml` (run signoff_06) and
-  `signoff/spol_rfi_recover.toml` (run rfi_signoff_05), each frozen against
-  its revision's release 1.1 layout, with every project script passing,
-  as recorded in run signoff_06. Their layouts are unchanged in release
-  1.3: the flow options that the grade added are off for them, and both
-  1.2 layouts and the final revision's 1.0 and 1.1 layouts were rebuilt DEF
-  for DEF equal to those of commit 4efabe4. `make signoff-1.1` passed in a
-  clean checkout of commit 4efabe4 (run signoff_06, section 8).
-- The macros' power is explained (run power_diagnosis_01). The power check
-  charges each SRAM access at the square of its enable's high time, 20.55
-  mW for the final revision's 22 macros where their access rates and the
-  Liberty's energies give 54.70 mW, so release 1.2 draws about 125.7 mW
-  (base) and 128.1 mW (final revision) at the workload, not 91.6 and
-  93.9 mW, and the grade 149.3 mW. The workload is busy in 35.5% of its
-  window; a sustained stream would take about 153 mW in the macros at
-  130 MHz. The clock gates are open in at most 36.9% of the cycles, as
-  items flow, so gating by item valid has nothing left to save behind
-  them.
-- A clean `make signoff` of commit a69bf96 signed off release 1.2 of both
-  revisions and the grade in one run, 30 checks each, and every project
-  script passed on all three (run signoff_07).
-- `.ci/run` passed all 14 of its steps, among them the grade's testbench,
-  coverage and mutants at 6.666 ns and its flow through detailed routing,
-  in a fresh clone of commit a69bf96 with an empty environment and HOME,
-  in 61 minutes while two layouts ran beside it.
+- Both mask layouts give SIGNOFF PASS with the locked limits applied
+  (`signoff/spol_rfi_mask.toml`, run mask_signoff_01, and
+  `signoff/spol_150_mask.toml`, run mask_signoff_150_01), 30 checks each:
+  lock, frozen against the start layout with ports, pins, pin order,
+  outline, placement and clock tree kept but for the listed cells,
+  equivalence of the ECO netlist with the mask RTL's netlist, the bench
+  with the mask cases on the RTL and both netlists, coverage, mutants,
+  setup at slow with 5% OCV and 230 ps at each period, hold at fast and
+  slow, shift with capture and `scan_en` free, port budgets, electrical
+  limits, power and static drop over the stream, DRC, LVS, antennas and
+  throughput. Every project script passes on both: the four-state reset
+  check on RTL and netlist, scan shift through all 16 chains with the new
+  lengths, clock edges at most 0.185 ns at every corner and mode, flow
+  against sign-off within 0.1 ps, floorplan and scan targets with the
+  ECO's utilization and the spares counted apart, shift and capture, the
+  noise estimate (no reset net flagged), the macro and grid check against
+  the start, the spare reach, and the sign-off command's frozen check on a
+  copy with one unlisted start cell moved by one site, which fails as it
+  must. Each ECO ended in round 2 of 4 with no start cell resized or moved
+  (run mask_eco_01).
+- The mask cases (each stream masked alone, a masked and an unmasked
+  stream together, a masked frame-end window, all streams masked,
+  blanking off, refused writes, readback and the new `ID`) pass in the
+  existing twelve runs at 130 and 150 MHz, with full line and branch
+  coverage of the mask RTL and the mutant bars met (run mask_bench_01).
+  The locked testbench, its patch and the locked cases are unchanged.
+- Power is the mission mode's: the configurations of both mask layouts
+  and the base's release 1.2 layout are measured over the stream window,
+  and the macro estimate confirms the check for 14 of the 22 macros
+  there (run stream_power_01).
+- Release 1.2 of the base and both start layouts rebuild DEF for DEF, and
+  so do the ECO layouts: the clean checkout of run release_06 built every
+  layout from committed files.
 
 Open, with reasons:
 
+- The power check's figure for the eight accumulator planes is pending
+  with a `tool:` reason (`signoff/pending`): over the stream it charges a
+  plane's alternating reads and writes at the product of the enables'
+  high times, 21 to 23% low. `scripts/macro_power.py` stands in for them.
+  Over the whole workload every macro is affected, as before.
+- The final revision's setup slack fell from +0.182 to +0.058 ns at slow.
+  The worst path is the input `scan_in[4]` to a scan input of a start
+  register, made of start cells only, whose slew buffers' wires the router
+  moved beside the new nets; the mask's own paths have more slack.
+- Two mask registers of each layout precede a chain member 1.0 to 1.7 mm
+  away, since the rule puts them into the shortest chains first.
 - The power target of release 1.2 (at least 5% below release 1.1) is not
-  met: 3.0% and 0.9% by the power check's figures, after the three attempts
-  of run recover_01. What limits power is the SRAMs' access energy (54.7 mW
-  in the workload window) and the registers' clock and data (about 40 mW),
-  set by the number of flops and not by gates left open.
-- The power check's SRAM figure is pending with a `tool:` reason
-  (`signoff/pending`); `scripts/macro_power.py` stands in for it.
+  met: 3.0% and 0.9% by the power check's figures (run recover_01).
 - The base's ECO of release 1.2 met its targets only in the last of its
-  four rounds (run signoff_06, section 2). Its layout was kept, since
-  release 1.2 is unchanged in 1.3.
-- Mutant 103 (104 in the final revision and the grade) survives: a START
-  just after a drain leaves an item in filter 3, whose extra history write
-  is overwritten before any read, and no test reached an output
-  difference. Its proof holds only outside that one-cycle stop (run
-  mutants_01). The mutant bars are met.
-- The grade has none of the RTL cuts that its plan names. The trial
-  failed no logic path but two pair sums after the clock tree, which the
-  layout's repair met, and every cut costs scan flops in the frozen rows
-  (run grade_trial_01). The grade's worst path has +0.173 ns at slow.
+  four rounds (run signoff_06, section 2). Its layout is kept as released.
+- Mutant 103 (104 in the final revision) survives, with mutants 10, 14
+  and 99 of the mask RTL's draw in the same places as before (runs
+  mutants_01 and mask_bench_01). The mutant bars are met.
+- The grade has none of the RTL cuts that its plan names (run
+  grade_trial_01).
 - Not run: the kit's extra DRC rules and density rules, which a release of
   this size leaves out; glitch power; crossings in the scan mode; capture
-  at the functional clock rates; `make signoff-1.0` and `make signoff-1.1`
-  for release 1.3 (their layouts were rebuilt DEF for DEF by `make
-  signoff`, and `make signoff-1.1` passed at commit 4efabe4). 1,556 of 40,190 compare points
-  of the RTL check rest on random cycles.
+  at the functional clock rates; `make signoff-1.3`, `make signoff-1.1` and
+  `make signoff-1.0` for release 1.4 (their layouts were rebuilt by `make
+  signoff` with the same figures, and `make signoff-1.1` passed at commit
+  4efabe4). A masked stream's running average is not visible at the ports
+  and is checked in the model only.
 - The SRAM timing rests on the kit's Liberty views, and `test_mode` is
   untimed in the hand-off models, since both modes hold it by case
   analysis.
@@ -242,7 +304,12 @@ make views            # GDS, netlist, LEF, Liberty, SPEF and SDC for the chip
 make rfi-final        # the final revision in the base's floorplan DEF
 make metal-eco        # release 1.1: the metal ECO of the base (rfi-metal-eco: final revision)
 make recover-final    # release 1.2: the base laid out again (rfi-recover-final: final revision)
-make signoff          # release 1.3: release 1.2 of both revisions and the 150 MHz grade, each signed off
+make signoff          # release 1.4: the base's release 1.2 and both mask layouts, commands side by side
+make mask-eco-rfi     # the mask ECO of the final revision's 1.2 layout (mask-eco-grade: of the grade's 1.3 layout)
+make mask-signoff-rfi # one mask layout: views, sign-off run and own scripts (mask-signoff-grade)
+make mask-bench       # the mask RTL's lock, design, bench, coverage and mutants (mask-grade-bench: at 6.666 ns)
+make stream-power-base # power and drop of the base's 1.2 layout over the stream window
+make signoff-1.3      # release 1.3: release 1.2 of both revisions and the 150 MHz grade, each signed off
 make signoff-150      # the 150 MHz grade alone: layout, views, sign-off run and own scripts
 make grade-trial      # the released final-revision netlist placed at 6.666 ns (grade-trial-paths lists its paths)
 make grade-final      # the 150 MHz grade's layout (grade-views, grade-port-skew, grade-sram-schedule)
