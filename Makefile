@@ -368,19 +368,21 @@ SIGNOFF_FLAGS ?=
 # Release 1.4 from one checkout: release 1.2 of the base, and the final
 # revision and its 150 MHz grade with the stream mask, each an ECO of its
 # release 1.2 or 1.3 layout. The layouts, views and benches are built first
-# in one make, the three sign-off commands then run side by side at
-# SIGNOFF_THREADS each, and the project's scripts follow for each. Every
-# part runs even when another failed.
+# in one make, the three sign-off commands then run SIGNOFF_JOBS at a time
+# at SIGNOFF_THREADS each, and the project's scripts follow for each. Every
+# part runs even when another failed. Three commands side by side took all
+# of the machine's 47 GB and one was killed, so two run together.
 SIGNOFF_LAYOUTS := recover-final recover-views power-sources metal-eco rfi-metal-eco mask-eco-rfi mask-views-rfi \
                    mask-eco-grade mask-views-grade mask-bench-files
 SIGNOFF_PARTS   := recover mask-rfi mask-grade
-SIGNOFF_THREADS ?= 5
+SIGNOFF_JOBS    ?= 2
+SIGNOFF_THREADS ?= 7
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || status=1; \
 	if [ $$status -eq 0 ]; then \
-	  $(MAKE) --no-print-directory -j $(words $(SIGNOFF_PARTS)) THREADS=$(SIGNOFF_THREADS) \
+	  $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) THREADS=$(SIGNOFF_THREADS) \
 	    $(addprefix signoff-command-,$(SIGNOFF_PARTS)) || status=1; \
 	  for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory signoff-scripts-$$part || status=1; done; \
 	fi; \
