@@ -56,7 +56,7 @@ copy of the frozen check.
 | Scan mode, 20 MHz, shift and capture with `scan_en` free | slack >= 0 | setup +24.06 ns, hold +0.052 ns | setup +23.97 ns, hold +0.053 ns |
 | Port budgets, electrical limits, throughput | met, 512 and 256 | met, 512 and 256 | met, 512 and 256 |
 | Clock edges on every clock pin, every corner and mode | 0.20 ns at slow | 0.179 ns worst (0.179) | 0.185 ns worst (0.185) |
-| Frozen: ports, pins, pin order, outline, placement, clock tree | start cells kept but those listed | passed, 68 swept and 4 new registers listed | passed, 69 swept and 4 new registers listed |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | start cells kept but those listed | passed; 68 swept gates, 4 new registers and 152 spare flops listed | passed; 69 swept gates, 4 new registers and 152 spare flops listed |
 | Cells added, removed, resized, moved; nets rerouted | reported | 2,000, 68, 0, 0; 1,504 | 2,065, 69, 0, 0; 1,573 |
 | ECO rounds | one to spare | 2 of 4 | 2 of 4 |
 | Utilization, start + added - removed | at most 56% | 54.48% (53.67%) | 54.51% (53.67%) |
