@@ -587,3 +587,10 @@ at least 2.86% of the 3% limit to the chip.
   too low by the enables' high time. Glitch power is not counted, and
   crossings were searched in the
   functional mode only.
+- Over the stream only the eight accumulator planes differ from the power
+  check by more than 5% (runs stream_power_01, mask_signoff_01 and
+  mask_signoff_150_01); over the whole workload every macro does.
+- That a masked stream's running average still updates is not visible at
+  the ports, and it is checked in the model only (run mask_bench_01).
+- The spare cells are placed, tied and routed to their tie cells, and their
+  function is not simulated, since no output is used.

@@ -46,8 +46,18 @@ The figures come from commit 5c738c8: the sign-off command with `--record`
 on both mask configurations in its working tree (runs mask_signoff_01 and
 mask_signoff_150_01), followed by the project's scripts, and the power of
 the base's release 1.2 layout over the same stream window (run
-stream_power_01). Later commits add records, documents and the must-fail
-copy of the frozen check.
+stream_power_01). Later commits add records, documents, the must-fail
+copy of the frozen check and a limit of two sign-off commands at a time.
+In a clean checkout with the locked files beside it, every layout of
+releases 1.0 to 1.4 was rebuilt byte for byte, and the release runs
+(`signoff run ... --release`) of the base's 1.2 configuration and of both
+mask configurations gave SIGNOFF PASS with nothing open, 31 checks each,
+with `0 of 116 locked files are missing or changed` and the record 19 of
+19, the same figures, and every project script passing on each (run
+release_06). In that checkout `make signoff` ran the three commands side by
+side; the final revision's was killed when the three took all 47 GB of the
+machine, and it passed alone in the same checkout, so the target now runs
+two at a time, and it has not yet passed as one run.
 
 | Target | Specification | Final revision 1.4 (1.2) | 150 MHz grade 1.4 (1.3) |
 |---|---|---|---|
@@ -232,13 +242,19 @@ Closed:
   existing twelve runs at 130 and 150 MHz, with full line and branch
   coverage of the mask RTL and the mutant bars met (run mask_bench_01).
   The locked testbench, its patch and the locked cases are unchanged.
+- `.ci/run` passes its 12 steps in 13.6 minutes, against 61 minutes for
+  the 14 steps one after another of release 1.3 (run ci_01).
 - Power is the mission mode's: the configurations of both mask layouts
   and the base's release 1.2 layout are measured over the stream window,
   and the macro estimate confirms the check for 14 of the 22 macros
   there (run stream_power_01).
-- Release 1.2 of the base and both start layouts rebuild DEF for DEF, and
-  so do the ECO layouts: the clean checkout of run release_06 built every
-  layout from committed files.
+- Release runs with the lock applied and nothing open: the base's 1.2
+  configuration and both mask configurations, SIGNOFF PASS with 31 checks
+  each, in a clean checkout where every layout of releases 1.0 to 1.4,
+  both mask layouts included, was rebuilt byte for byte from committed
+  files, and the views of both mask layouts were built and read back
+  (within 5.5 ps pessimistic and 0.1 ps optimistic, 321 pins equal; run
+  release_06).
 
 Open, with reasons:
 
@@ -247,6 +263,9 @@ Open, with reasons:
   plane's alternating reads and writes at the product of the enables'
   high times, 21 to 23% low. `scripts/macro_power.py` stands in for them.
   Over the whole workload every macro is affected, as before.
+- `make signoff` has not passed as one run: with three sign-off commands
+  side by side one was killed for memory (run release_06). Each part passed
+  in the same clean checkout, and the target now runs two at a time.
 - The final revision's setup slack fell from +0.182 to +0.058 ns at slow.
   The worst path is the input `scan_in[4]` to a scan input of a start
   register, made of start cells only, whose slew buffers' wires the router
@@ -292,7 +311,9 @@ threads. Every step runs even when another failed and writes its log to
 counts the steps that passed and failed. The other layouts, the sign-off of
 each layout with the project's own scripts, the 150 MHz grade's testbench,
 the views and the release runs are left to `make signoff`. Stages rebuild
-only when the content of their inputs changes.
+only when the content of their inputs changes. In a fresh clone of commit
+723979e under `env -i` with an empty HOME, `.ci/run` passed all 12 steps
+in 13.6 minutes on the 15-core machine (run ci_01).
 
 ```
 make bench            # lock, design, bench, coverage and mutants
