@@ -77,7 +77,7 @@ two at a time, and it has not yet passed as one run.
 | Equivalence of the ECO netlist with the mask RTL's netlist | proved | proved | proved |
 | Router DRC, antennas, DRC, LVS | clean | clean | clean |
 | Reset nets flagged by the router's coupling estimate | none | none | none |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks incl. lock and frozen | SIGNOFF PASS, 30 checks incl. lock and frozen |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks incl. lock and frozen (mask_signoff_01); release bars, 31 (release_06) | SIGNOFF PASS, 30 checks incl. lock and frozen (mask_signoff_150_01); release bars, 31 (release_06) |
 
 The power handed over is the mission mode's, a sustained stream, taken by
 the power check between the figures `stream_start_ns` and
