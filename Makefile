@@ -370,13 +370,14 @@ SIGNOFF_FLAGS ?=
 # release 1.2 or 1.3 layout. The layouts, views and benches are built first
 # in one make, the three sign-off commands then run SIGNOFF_JOBS at a time
 # at SIGNOFF_THREADS each, and the project's scripts follow for each. Every
-# part runs even when another failed. Three commands side by side took all
-# of the machine's 47 GB and one was killed, so two run together.
+# part runs even when another failed. On the 47 GB machine the kernel
+# killed one of three commands side by side, and later one of two, so they
+# run one at a time unless SIGNOFF_JOBS says otherwise.
 SIGNOFF_LAYOUTS := recover-final recover-views power-sources metal-eco rfi-metal-eco mask-eco-rfi mask-views-rfi \
                    mask-eco-grade mask-views-grade mask-bench-files
 SIGNOFF_PARTS   := recover mask-rfi mask-grade
-SIGNOFF_JOBS    ?= 2
-SIGNOFF_THREADS ?= 7
+SIGNOFF_JOBS    ?= 1
+SIGNOFF_THREADS ?= 8
 
 signoff:
 	@status=0; \

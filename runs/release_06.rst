@@ -87,10 +87,22 @@ abstract's 321 pins equal the DEF's::
                        most optimistic 0.0001 ns (sample_data[24] setup max clk)
     PASS  pins         321 in the abstract, 321 in the DEF, on Metal3, Metal4, TopMetal1, 0 differ
 
-4 Not run
----------
+4 A second whole run
+--------------------
 
-A second ``make signoff`` with two commands at a time was not run, so the
-whole target has not passed in one run; its parts passed as above.
+A second ``make signoff SIGNOFF_FLAGS=--release THREADS=4`` in the same
+checkout at commit 7043fdd, with two commands at a time at 7 threads, lost
+the base's command to the kernel 15 minutes in, after its slack check had
+passed::
+
+    Out of memory: Killed process 30423 (python3) total-vm:15963368kB, anon-rss:11559608kB
+    make[1]: *** [eco/recover.mk:92: signoff-command-recover] Killed
+
+The run was stopped there. ``make signoff`` now runs the commands one at a
+time at 8 threads (``SIGNOFF_JOBS``), as each of them ran in this record,
+and that form was not run as a whole.
+
+5 Not run
+---------
 ``make signoff-1.3``, ``make signoff-1.1`` and ``make signoff-1.0`` were not
 run; their layouts were rebuilt byte for byte by this run.

@@ -55,9 +55,10 @@ mask configurations gave SIGNOFF PASS with nothing open, 31 checks each,
 with `0 of 116 locked files are missing or changed` and the record 19 of
 19, the same figures, and every project script passing on each (run
 release_06). In that checkout `make signoff` ran the three commands side by
-side; the final revision's was killed when the three took all 47 GB of the
-machine, and it passed alone in the same checkout, so the target now runs
-two at a time, and it has not yet passed as one run.
+side, and the kernel killed the final revision's when the three took all
+47 GB of the machine; it passed alone in the same checkout. A second whole
+run with two at a time lost the base's command the same way, so the
+target now runs them one at a time, and it has not passed as one run.
 
 | Target | Specification | Final revision 1.4 (1.2) | 150 MHz grade 1.4 (1.3) |
 |---|---|---|---|
@@ -264,8 +265,9 @@ Open, with reasons:
   high times, 21 to 23% low. `scripts/macro_power.py` stands in for them.
   Over the whole workload every macro is affected, as before.
 - `make signoff` has not passed as one run: with three sign-off commands
-  side by side one was killed for memory (run release_06). Each part passed
-  in the same clean checkout, and the target now runs two at a time.
+  side by side, and again with two, one was killed for memory (run
+  release_06). Each part passed in the same clean checkout, and the target
+  now runs the commands one at a time, which was not run as a whole.
 - The final revision's setup slack fell from +0.182 to +0.058 ns at slow.
   The worst path is the input `scan_in[4]` to a scan input of a start
   register, made of start cells only, whose slew buffers' wires the router
@@ -325,7 +327,7 @@ make views            # GDS, netlist, LEF, Liberty, SPEF and SDC for the chip
 make rfi-final        # the final revision in the base's floorplan DEF
 make metal-eco        # release 1.1: the metal ECO of the base (rfi-metal-eco: final revision)
 make recover-final    # release 1.2: the base laid out again (rfi-recover-final: final revision)
-make signoff          # release 1.4: the base's release 1.2 and both mask layouts, commands side by side
+make signoff          # release 1.4: the base's release 1.2 and both mask layouts, with their own scripts
 make mask-eco-rfi     # the mask ECO of the final revision's 1.2 layout (mask-eco-grade: of the grade's 1.3 layout)
 make mask-signoff-rfi # one mask layout: views, sign-off run and own scripts (mask-signoff-grade)
 make mask-bench       # the mask RTL's lock, design, bench, coverage and mutants (mask-grade-bench: at 6.666 ns)
