@@ -99,10 +99,11 @@ passed::
     make[1]: *** [eco/recover.mk:92: signoff-command-recover] Killed
 
 The run was stopped there. ``make signoff`` now runs the commands one at a
-time at 8 threads (``SIGNOFF_JOBS``), as each of them ran in this record,
-and that form was not run as a whole.
+time at 8 threads (``SIGNOFF_JOBS``), as the final revision's ran in
+section 2, and that form was not run as a whole.
 
 5 Not run
 ---------
+
 ``make signoff-1.3``, ``make signoff-1.1`` and ``make signoff-1.0`` were not
 run; their layouts were rebuilt byte for byte by this run.
