@@ -12,7 +12,12 @@ REASONS = {
     "swept": "gate of a replaced cone, swept",
     "resized": "start cell resized in place by repair",
     "moved": "start cell moved",
+    "new_sink": "used spare flop, a new sink on a plain clk leaf",
 }
+
+# Lines of a change list that need no exception: a start gate left without
+# loads keeps its place and its cell
+KEPT = {"unloaded"}
 
 
 def read_changes(path):
@@ -22,9 +27,11 @@ def read_changes(path):
             if line.startswith("#") or not line.strip():
                 continue
             kind, name = line.split(None, 1)
+            if kind in KEPT:
+                continue
             if kind not in REASONS:
                 sys.exit(f"frozen_except: unknown line in {path}: {line.strip()}")
-            entries.append((kind, name.strip().replace("\\", "")))
+            entries.append((kind, name.split()[0].replace("\\", "")))
     return entries
 
 
@@ -36,8 +43,9 @@ def block(entries, spare_pattern):
             continue
         lines.append(f"  # {REASONS[kind]} ({len(names)})")
         lines.extend(f'  "{name}",' for name in names)
-    lines.append("  # spare flops, clock tied low, on no clock tree")
-    lines.append(f'  "{spare_pattern}",')
+    if spare_pattern:
+        lines.append("  # spare flops, clock tied low, on no clock tree")
+        lines.append(f'  "{spare_pattern}",')
     lines.append("]")
     return "\n".join(lines)
 
@@ -46,7 +54,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("changes", help="changes.txt of the ECO")
     parser.add_argument("--config", help="configuration whose [frozen] except list must equal the changes")
-    parser.add_argument("--spares", default="spare_*_flop")
+    parser.add_argument("--spares", default="spare_*_flop", help="pattern of the unused spare flops; empty for none")
     args = parser.parse_args()
 
     expected = block(read_changes(args.changes), args.spares)
