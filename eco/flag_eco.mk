@@ -6,6 +6,7 @@
 # parasitics of its release 1.4 layout, and uses its spare cells alone.
 FLAG_ECO_RFI   := build/$(DESIGN)_rfi_flag_eco
 FLAG_ECO_GRADE := build/$(DESIGN)_150_flag_eco
+FLAG_METAL_GRADE := build/$(DESIGN)_150_flag_metal
 
 # Registers whose next state the status bits change: the read data bits of
 # STATUS[11:8] and of the ID's low byte, and the four new bits. The start
@@ -71,13 +72,19 @@ $(1): $(3)/final/$(DESIGN)_slow.spef $(3)/final/$(DESIGN).gds
 endef
 
 # Settings of a trial, such as FLAG_ECO_SIDE=detector, reach the script
-# and its stamp
+# and its stamp. The grade's 6.666 ns period takes repeaters on every net
+# that a spare cell drives over 0.8 ns of slew, not 1.2 ns.
 FLAG_ECO_SETTINGS ?=
+$(FLAG_METAL_GRADE)/stamps/flag_eco.sha256 $(FLAG_METAL_GRADE)/final/$(DESIGN).odb: FLAG_ECO_SETTINGS += FLAG_ECO_SLEW_TARGET=0.8
 
-.PHONY: flag-eco-rfi flag-eco-grade
+.PHONY: flag-eco-rfi flag-metal-grade
 
 $(eval $(call flag_eco_layout,flag-eco-rfi,$(MASK_ECO_RFI),$(FLAG_ECO_RFI),mask-eco-rfi,$(RFI_SDC),$(RECOVER_SETTINGS)))
-$(eval $(call flag_eco_layout,flag-eco-grade,$(MASK_ECO_GRADE),$(FLAG_ECO_GRADE),mask-eco-grade,$(GRADE_SDC),$(GRADE_SETTINGS)))
+
+# The grade's metal-only ECO, kept as a target for its record (run
+# flag_eco_01); the release takes the placement-frozen one of
+# eco/flag_grade.mk
+$(eval $(call flag_eco_layout,flag-metal-grade,$(MASK_ECO_GRADE),$(FLAG_METAL_GRADE),mask-eco-grade,$(GRADE_SDC),$(GRADE_SETTINGS)))
 
 # ---------------------------------------------------------------------------
 # Views
@@ -100,7 +107,9 @@ flag-views-grade: flag-eco-grade
 # frozen check's exceptions from the ECO's list of changes before the
 # command; every project script runs on the ECO layout after it.
 # $(1): configuration, $(2): ECO folder, $(3): start folder, $(4): sign-off
-# run, $(5): functional constraints
+# run, $(5): functional constraints, $(6): the start's own start, which
+# holds the grid stage, $(7): the own checks, $(8): the frozen item that a
+# start cell moved by one site fails
 define flag_signoff_command
 	python3 scripts/power_sources.py $(2)/final/$(DESIGN).def signoff/$(4)_power.toml --window stream_start_ns stream_end_ns
 	python3 scripts/frozen_except.py $(2)/flag_eco/changes.txt --config $(1) --spares ""
@@ -113,14 +122,14 @@ define flag_signoff_scripts
 	  check-reset check-reset-netlist check-clock-slew check-clock-slew-bad
 	python3 scripts/correlate_slack.py --flow $(2)/final --signoff build/signoff/$(4)/timing/func \
 	  --limit 0.030 | tee $(2)/final/correlation.txt
-	$(call flag_checks,$(2),$(3))
+	$(call $(7),$(2),$(3),$(6))
 	$(call shift_timing,$(2),build/signoff/$(4)/parasitics,$(2)/final)
 	@$(call shift_timing_bad,$(2),build/signoff/$(4)/parasitics,$(2)/final)
 	@$(call recover_frozen,$(2),$(3))
 	@$(call recover_frozen_bad,$(2),$(3))
 	SDC_FILE=$(abspath $(5)) $(call recover_hold_cells,$(2),$(4))
 	@SDC_FILE=$(abspath $(5)) $(call recover_noise,$(2),$(METAL_ECO_RFI))
-	@$(call flag_frozen_bad,$(1),$(2))
+	@$(call flag_frozen_bad,$(1),$(2),$(8))
 endef
 
 .PHONY: flag-signoff-rfi flag-signoff-grade signoff-command-flag-rfi signoff-command-flag-grade \
@@ -144,31 +153,32 @@ signoff-command-flag-grade:
 	$(call flag_signoff_command,signoff/$(DESIGN)_150_flag.toml,$(FLAG_ECO_GRADE),$(MASK_ECO_GRADE),$(DESIGN)_150_flag,$(GRADE_SDC))
 
 signoff-scripts-flag-rfi:
-	$(call flag_signoff_scripts,signoff/$(DESIGN)_rfi_flag.toml,$(FLAG_ECO_RFI),$(MASK_ECO_RFI),$(DESIGN)_rfi_flag,$(RFI_SDC))
+	$(call flag_signoff_scripts,signoff/$(DESIGN)_rfi_flag.toml,$(FLAG_ECO_RFI),$(MASK_ECO_RFI),$(DESIGN)_rfi_flag,$(RFI_SDC),$(RECOVER_RFI),flag_checks,base_layers)
 
 signoff-scripts-flag-grade:
-	$(call flag_signoff_scripts,signoff/$(DESIGN)_150_flag.toml,$(FLAG_ECO_GRADE),$(MASK_ECO_GRADE),$(DESIGN)_150_flag,$(GRADE_SDC))
+	$(call flag_signoff_scripts,signoff/$(DESIGN)_150_flag.toml,$(FLAG_ECO_GRADE),$(MASK_ECO_GRADE),$(DESIGN)_150_flag,$(GRADE_SDC),$(GRADE_BUILD),flag_grade_checks,placement)
 
 # ---------------------------------------------------------------------------
 # Frozen check on a must-fail copy
 # ---------------------------------------------------------------------------
 
 # A copy of an ECO layout with one start cell moved by one site must fail
-# the sign-off command's frozen check on the base layers.
-# $(1): configuration, $(2): ECO folder
+# the sign-off command's frozen check on the base layers, or on placement
+# for the placement-frozen grade. $(1): configuration, $(2): ECO folder,
+# $(3): the item
 flag_frozen_bad = mkdir -p $(2)/frozen_bad && \
 	python3 scripts/frozen_bad.py $(1) $(2)/final/$(DESIGN).def $(2)/frozen_bad && \
 	if signoff run $(2)/frozen_bad/frozen_bad.toml -j $(THREADS) --only frozen --out $(2)/frozen_bad/run \
 	     > $(2)/frozen_bad/run.log 2>&1; then \
 	  echo "frozen check passed a copy with a start cell moved"; exit 1; \
-	elif grep -q 'fail base_layers' $(2)/frozen_bad/run.log; then \
-	  grep 'fail base_layers' $(2)/frozen_bad/run.log; echo "frozen check failed the copy with a start cell moved, as it must"; \
+	elif grep -q 'fail $(3)' $(2)/frozen_bad/run.log; then \
+	  grep 'fail $(3)' $(2)/frozen_bad/run.log; echo "frozen check failed the copy with a start cell moved, as it must"; \
 	else echo "frozen check failed the copy for another reason, see $(2)/frozen_bad/run.log"; exit 1; fi
 
 .PHONY: flag-frozen-bad-rfi flag-frozen-bad-grade
 
 flag-frozen-bad-rfi:
-	@$(call flag_frozen_bad,signoff/$(DESIGN)_rfi_flag.toml,$(FLAG_ECO_RFI))
+	@$(call flag_frozen_bad,signoff/$(DESIGN)_rfi_flag.toml,$(FLAG_ECO_RFI),base_layers)
 
 flag-frozen-bad-grade:
-	@$(call flag_frozen_bad,signoff/$(DESIGN)_150_flag.toml,$(FLAG_ECO_GRADE))
+	@$(call flag_frozen_bad,signoff/$(DESIGN)_150_flag.toml,$(FLAG_ECO_GRADE),placement)

@@ -13,6 +13,7 @@ REASONS = {
     "resized": "start cell resized in place by repair",
     "moved": "start cell moved",
     "new_sink": "used spare flop, a new sink on a plain clk leaf",
+    "new_status_register": "new status register, a sink added to a clk leaf",
 }
 
 # Lines of a change list that need no exception: a start gate left without
