@@ -18,14 +18,16 @@ setting TIE_LOW_CELL           sg13g2_tielo
 
 # An ECO layout names its start layout's final DEF or database in
 # START_LAYOUT. Its utilization is then the start's grid-stage cell area,
-# plus the cells that the ECO added and less those that it removed.
+# plus the cells that the ECO added and less those that it removed. An ECO
+# on an ECO layout lists every start from the first one on, because only
+# the first has a grid stage. Each later start then adds its own parts.
 setting START_LAYOUT           ""
 
 # CHECK_CORRUPT damages the loaded copy, so that the check is seen to fail:
 # rotate_macro turns one macro by 90 degrees, unstitch_flop takes one flop
-# off its chain and ties its scan input low, and add_area adds unplaced
-# cells until the utilization is one point over its limit (ECO layouts
-# only).
+# off its chain and ties its scan input low, unstitch_spare does the same
+# to a used spare flop, and add_area adds unplaced cells until the
+# utilization is one point over its limit (ECO layouts only).
 setting CHECK_CORRUPT          ""
 
 set misses 0
@@ -57,9 +59,10 @@ set inputs    [list $stage_def $base_def]
 
 # The start layout's database is read from the DEF written beside it
 if {$::env(START_LAYOUT) ne ""} {
-  set start_def [file rootname $::env(START_LAYOUT)].def
-  set base_def  [file dirname [file dirname $start_def]]/$::env(CHECK_BASE_STAGE)/$::env(DESIGN_NAME).def
-  set inputs    [list $stage_def $start_def $base_def]
+  set start_defs [lmap layout $::env(START_LAYOUT) {string cat [file rootname $layout] .def}]
+  set start_def  [lindex $start_defs end]
+  set base_def   [file dirname [file dirname [lindex $start_defs 0]]]/$::env(CHECK_BASE_STAGE)/$::env(DESIGN_NAME).def
+  set inputs     [concat [list $stage_def] $start_defs [list $base_def]]
 }
 foreach path $inputs {
   if {![file exists $path]} {
@@ -158,23 +161,27 @@ proc masters_area {masters} {
   return $area
 }
 
-# Cells that the ECO added and removed, against the start's final
-# components. A cell whose master changed counts as removed and added.
-proc eco_parts {} {
-  global block start_masters master_area
+proc block_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [plain_name $inst] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells added and removed between two sets of components, as area and
+# count. A cell whose master changed counts as removed and added.
+proc eco_parts {before after} {
+  global master_area
   set added {}
-  set seen [dict create]
-  foreach inst [$block getInsts] {
-    set name   [plain_name $inst]
-    set master [[$inst getMaster] getName]
-    dict set seen $name $master
-    if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne $master} {
+  dict for {name master} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $master} {
       dict set added $name $master
     }
   }
   set removed {}
-  dict for {name master} $start_masters {
-    if {![dict exists $seen $name] || [dict get $seen $name] ne $master} {
+  dict for {name master} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $master} {
       dict set removed $name $master
     }
   }
@@ -189,13 +196,24 @@ proc eco_parts {} {
 set cell_area [masters_area [component_masters $base_def]]
 
 if {$::env(START_LAYOUT) ne ""} {
-  set start_masters [component_masters $start_def]
+  set start_masters [component_masters [lindex $start_defs 0]]
   set start_area    $cell_area
+
+  # Earlier ECOs, each against its own start
+  foreach later_def [lrange $start_defs 1 end] {
+    set later_masters [component_masters $later_def]
+    lassign [eco_parts $start_masters $later_masters] added_area added_cells removed_area removed_cells
+    set start_area [expr {$start_area + $added_area - $removed_area}]
+    puts [format "note  earlier ECO            %s, added %.0f um2 in %d cells, removed %.0f um2 in %d cells" \
+      $later_def $added_area $added_cells $removed_area $removed_cells]
+    set start_masters $later_masters
+  }
+
   puts [format "note  start layout           %s, grid stage %s" $start_def $base_def]
   puts [format "note  start utilization      %.2f%% (%.0f um2 of cells in %.0f um2 of rows)" \
     [expr {100.0 * $start_area / $row_area}] $start_area $row_area]
 
-  lassign [eco_parts] added_area added_cells removed_area removed_cells
+  lassign [eco_parts $start_masters [block_masters]] added_area added_cells removed_area removed_cells
 
   if {$::env(CHECK_CORRUPT) eq "add_area"} {
     set dummy  sg13g2_buf_16
@@ -206,7 +224,7 @@ if {$::env(START_LAYOUT) ne ""} {
       odb::dbInst_create $block [$db findMaster $dummy] check_dummy_$i
     }
     puts "note  corrupt copy           $count unplaced $dummy cells added"
-    lassign [eco_parts] added_area added_cells removed_area removed_cells
+    lassign [eco_parts $start_masters [block_masters]] added_area added_cells removed_area removed_cells
   }
 
   set cell_area [expr {$start_area + $added_area - $removed_area}]
@@ -488,14 +506,26 @@ proc unloaded {inst} {
   return 1
 }
 
-# A spare flop has its clock and scan enable tied low and no load, and is
-# counted apart from the chains
+# A spare flop as laid has every input tied low and no load, and is
+# counted apart from the chains. Once taken, it is a functional flop and
+# belongs on a chain.
 proc spare_flop {inst} {
-  return [expr {[string match spare_* [plain_name $inst]] && [tied_low [$inst findITerm CLK]] &&
-                [tied_low [$inst findITerm SCE]] && [unloaded $inst]}]
+  if {![string match spare_* [plain_name $inst]] || ![unloaded $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![tied_low $iterm]} {
+      return 0
+    }
+  }
+  return 1
 }
 
-if {$::env(CHECK_CORRUPT) eq "unstitch_flop"} {
+proc used_spare_flop {inst} {
+  return [expr {[string match spare_* [plain_name $inst]] && ![spare_flop $inst]}]
+}
+
+if {$::env(CHECK_CORRUPT) in {unstitch_flop unstitch_spare}} {
   set scan_source [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_masters && ![spare_flop $inst]} {
@@ -505,16 +535,32 @@ if {$::env(CHECK_CORRUPT) eq "unstitch_flop"} {
       }
     }
   }
+
+  # A used spare flop at the end of its chain has no successor to rewire
+  set victim ""
   foreach inst [$block getInsts] {
-    if {[dict exists $scan_source [$inst getId]] && [lindex [source_of [[$inst findITerm SCD] getNet]] 0] eq "flop"} {
+    if {$::env(CHECK_CORRUPT) eq "unstitch_spare"} {
+      if {[[$inst getMaster] getName] in $scan_masters && [used_spare_flop $inst]} {
+        set victim $inst
+        break
+      }
+    } elseif {[dict exists $scan_source [$inst getId]] && [lindex [source_of [[$inst findITerm SCD] getNet]] 0] eq "flop"} {
       set victim $inst
       break
     }
   }
-  set successor [dict get $scan_source [$victim getId]]
+  set kind [expr {$::env(CHECK_CORRUPT) eq "unstitch_spare" ? "used spare flop" : "flop"}]
+  if {$victim eq ""} {
+    puts "MISS  corrupt copy           no $kind to take off a chain, so the copy cannot be made"
+    exit 1
+  }
+  puts "note  corrupt copy           $kind [plain_name $victim] off its chain, its SCD tied low"
   set source_net [[$victim findITerm SCD] getNet]
-  [$successor findITerm SCD] disconnect
-  [$successor findITerm SCD] connect $source_net
+  if {[dict exists $scan_source [$victim getId]]} {
+    set successor [dict get $scan_source [$victim getId]]
+    [$successor findITerm SCD] disconnect
+    [$successor findITerm SCD] connect $source_net
+  }
   [$victim findITerm SCD] disconnect
   set tie [odb::dbInst_create $block [$db findMaster $::env(TIE_LOW_CELL)] check_unstitch_tie]
   set low [odb::dbNet_create $block check_unstitch_low]
@@ -524,12 +570,12 @@ if {$::env(CHECK_CORRUPT) eq "unstitch_flop"} {
     }
   }
   [$victim findITerm SCD] connect $low
-  puts "note  corrupt copy           [plain_name $victim] off its chain, its SCD tied low"
 }
 
 set flops {}
 set plain_flops {}
 set spare_flops {}
+set used_spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $scan_masters} {
@@ -537,13 +583,14 @@ foreach inst [$block getInsts] {
       lappend spare_flops $inst
     } else {
       lappend flops $inst
+      incr used_spares [used_spare_flop $inst]
     }
   } elseif {$master in $plain_masters} {
     lappend plain_flops [plain_name $inst]
   }
 }
 verdict [expr {[llength $plain_flops] == 0}] scan_flops \
-  [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan, first [lindex $plain_flops 0]" : "[llength $flops] scan flops and [llength $spare_flops] spares, none plain"}]
+  [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan, first [lindex $plain_flops 0]" : "[llength $flops] scan flops ($used_spares used spares) and [llength $spare_flops] spares, none plain"}]
 
 # Successor of each chain element, found from each SCD back to its source
 set next [dict create]

@@ -89,6 +89,7 @@ def classify(cell):
     outputs = [name for name, values in pins.items() if values.get("direction") == "output"]
 
     role = classify_function(inputs, outputs, pins, storage, gating)
+    role["inputs"] = inputs
     role["outputs"] = outputs
     return role
 
@@ -282,23 +283,50 @@ class Tracer:
             return (None, None), f"net {net} has {len(drivers)} drivers"
         return drivers[0], None
 
-    def tied_low(self, net):
+    def tie_value(self, net):
+        """Return 0 or 1 for a net driven by a tie cell, else None."""
         (instance, _), problem = self.driver(net) if net else ((None, None), "no net")
         if problem or instance is None:
-            return False
+            return None
         role = self.roles[self.netlist.instances[instance][0]]
-        return role["kind"] == "tie" and role["value"] == 0
+        return role["value"] if role["kind"] == "tie" else None
 
-    def is_spare(self, name):
-        """A spare flop has its clock and scan enable tied low and no load."""
+    def tied_low(self, net):
+        return self.tie_value(net) == 0
+
+    def spare_state(self, name):
+        """Return "unused" for a spare flop as laid, "used" for a taken one, None for any other flop.
+
+        A spare flop is laid with every input tied low and its output
+        unloaded. Once any input reaches logic or the output has a load, it
+        is a functional flop and belongs on a chain.
+        """
+        if not name.lstrip("\\").startswith("spare_"):
+            return None
+        master, pins = self.netlist.instances[name]
+        role = self.roles[master]
+        tied = all(self.tied_low(pins[pin]) for pin in role["inputs"] if pin in pins)
+        unloaded = all(pins.get(pin) is None or self.loads[self.find(pins[pin])] == 0 for pin in role["outputs"])
+        return "unused" if tied and unloaded else "used"
+
+    def spare_faults(self, name):
+        """Clock, scan and reset pins that a used spare flop leaves tied or open.
+
+        A reset tied high is that of a flop without reset, which the start
+        netlist has too. Tied low, it holds the flop in reset.
+        """
         master, pins = self.netlist.instances[name]
         role = self.roles[master]
         clock = (role.get("clock") or "CLK").lstrip("!")
-        if not name.lstrip("\\").startswith("spare_"):
-            return False
-        if not (self.tied_low(pins.get(clock)) and self.tied_low(pins.get("SCE"))):
-            return False
-        return all(pins.get(pin) is None or self.loads[self.find(pins[pin])] == 0 for pin in role["outputs"])
+        faults = []
+        for pin in (clock, "SCE", "SCD", "RESET_B"):
+            if pin not in role["inputs"]:
+                continue
+            if pin not in pins:
+                faults.append(f"used spare flop {name} leaves {pin} unconnected")
+            elif self.tie_value(pins[pin]) == 0 or (pin != "RESET_B" and self.tie_value(pins[pin]) == 1):
+                faults.append(f"used spare flop {name} keeps {pin} tied {'high' if self.tie_value(pins[pin]) else 'low'}")
+        return faults
 
     def clock_root(self, name):
         """Follow a flop's clock back through buffers and clock gates to a port."""
@@ -371,6 +399,8 @@ class Tracer:
 def corrupt(netlist, tracer, records, kind):
     """Rewire the loaded netlist, so that the check is seen to fail."""
     instances = netlist.instances
+    if kind == "unstitch_spare":
+        return unstitch_spare(netlist, tracer, records)
     clocks = defaultdict(list)
     for record in records:
         if record["flops"] and not record["problems"]:
@@ -401,6 +431,34 @@ def corrupt(netlist, tracer, records, kind):
         print(f"note  corrupt copy       {victim} moved from chain {donor['chain']} to chain {chains[-1]['chain']}")
 
 
+def unstitch_spare(netlist, tracer, records):
+    """Take a used spare flop off its chain: its successor takes the spare's
+    scan source, and the spare's SCD goes back to a tie, as laid."""
+    instances = netlist.instances
+    found = [(record, position) for record in records for position, flop in enumerate(record["flops"])
+             if tracer.spare_state(flop) == "used"]
+    if not found:
+        print("ERROR: no used spare flop on a chain, so the copy without one cannot be made")
+        sys.exit(2)
+
+    # Chains are traced from scan_out, so the successor comes one place
+    # earlier. A spare that ends its chain has none, and the net that it
+    # drove toward scan_out is joined to its scan source instead.
+    record, position = max(found, key=lambda item: item[1] > 0)
+    victim = record["flops"][position]
+    if position > 0:
+        instances[record["flops"][position - 1]][1]["SCD"] = instances[victim][1]["SCD"]
+    else:
+        pins = instances[victim][1]
+        output = next(pin for pin in tracer.roles[instances[victim][0]]["outputs"] if pin in pins)
+        netlist.aliases.append((pins[output], pins["SCD"]))
+        pins[output] = "corrupt_open"
+    tie = next(master for master, role in tracer.roles.items() if role["kind"] == "tie" and role["value"] == 0)
+    instances["corrupt_tie"] = (tie, {tracer.roles[tie]["outputs"][0]: "corrupt_low"})
+    instances[victim][1]["SCD"] = "corrupt_low"
+    print(f"note  corrupt copy       used spare flop {victim} off chain {record['chain']}, its SCD tied low")
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -415,9 +473,10 @@ def main():
     parser.add_argument("--order", help="output: the flops of each chain from scan_in to scan_out")
     parser.add_argument("--balance", type=int, default=1,
                         help="largest difference in flops between chains of one clock")
-    parser.add_argument("--corrupt", choices=("unstitch", "move_flop"),
-                        help="take one flop off its chain, or move it to another chain of its clock, "
-                             "in the loaded copy, so that the check is seen to fail")
+    parser.add_argument("--corrupt", choices=("unstitch", "move_flop", "unstitch_spare"),
+                        help="take one flop off its chain, move it to another chain of its clock, "
+                             "or take a used spare flop off its chain, in the loaded copy, "
+                             "so that the check is seen to fail")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist, arguments.top)
@@ -441,8 +500,12 @@ def main():
     if len(plain) > 20:
         problems.append(f"{len(plain) - 20} more flops have no scan input")
 
-    # Spare flops stand apart: clock and scan enable tied low, output unloaded
-    spares = {name for name in flops - set(plain) if tracer.is_spare(name)}
+    # Unused spare flops stand apart, used ones are functional flops
+    states = {name: tracer.spare_state(name) for name in flops - set(plain)}
+    spares = {name for name, state in states.items() if state == "unused"}
+    used = {name for name, state in states.items() if state == "used"}
+    for name in sorted(used):
+        problems.extend(tracer.spare_faults(name))
 
     records = [tracer.trace(chain) for chain in range(arguments.chains)]
 
@@ -465,7 +528,7 @@ def main():
         problems.append(f"spare flop {flop} is on chain {owner[flop]}")
     orphans = sorted(flops - set(owner) - set(plain) - spares)
     for name in orphans[:20]:
-        problems.append(f"scan flop {name} is on no chain")
+        problems.append(f"{'used spare' if name in used else 'scan'} flop {name} is on no chain")
     if len(orphans) > 20:
         problems.append(f"{len(orphans) - 20} more scan flops are on no chain")
 
@@ -474,7 +537,8 @@ def main():
         clocks = ", ".join(record["clocks"]) or "-"
         print(f"{record['chain']:>5}  {len(record['flops']):>6}  {record['inverted']:>8}  "
               f"{record['lockups']:>7}  {record['cells']:>7}  {clocks}")
-    print(f"scan flops {len(flops) - len(plain)}, on chains {len(owner)}, spare flops {len(spares)}")
+    print(f"scan flops {len(flops) - len(plain)}, on chains {len(owner)}, spare flops {len(spares)}, "
+          f"used spare flops {len(used)}")
 
     # Chains of one clock within the balance of each other
     by_clock = defaultdict(list)
