@@ -439,6 +439,12 @@ on write.
      - ``integrating``
      - 1 from the first bin of spectrum 3 at the planes until the block stops
    * - ``STATUS``
+     - 11:8
+     - ``flagged``
+     - sticky, bit 8 + s: the detector flagged a window of stream s in RUN or
+       DRAIN, whatever the mask and the blanking enable. Cleared by START,
+       kept when the block stops (release 1.5, reads 0 before it).
+   * - ``STATUS``
      - 30:16
      - spectra count
      - spectra of the current integration completed at the planes, 0 to L-1.
@@ -456,7 +462,15 @@ on write.
      - 31:0
      - identifier
      - 0x53504C01 in the base revision, 0x53504C02 in the final revision,
-       0x53504C03 in the final revision with the stream mask (release 1.4)
+       0x53504C03 in the final revision with the stream mask (release 1.4),
+       0x53504C04 with the flagged-stream bits (release 1.5)
+
+The ``flagged`` bits number the streams as section 6.3 does. They are set
+only in RUN and DRAIN, so a decision that reaches the control after ABORT and
+an immediate START marks nothing in the new run. Reset and START clear them,
+and STOP, the end of a drain, ABORT and a refused write leave them as they
+are. ``STATUS`` bits [15:12] read 0. The rule is given in the Zeolite-SPOL
+Specification, section 9.5.
 
 The value of ``LENGTH`` is bits [14:0] of the written word after the byte
 strobes are applied. A value of 0 or above 16,384 is refused with SLVERR and
@@ -707,8 +721,8 @@ reset one domain alone.
 9 Register Map Revisions
 ========================
 
-The register map changed twice. The table below lists each revision of the
-map with its ``ID``.
+The register map changed three times. The table below lists each revision
+of the map with its ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -728,6 +742,9 @@ map with its ``ID``.
    * - 0x53504C03
      - 1.4, final revision and its 150 MHz grade
      - ``RFI_CONTROL`` bits [4:1] hold the stream mask.
+   * - 0x53504C04
+     - 1.5, final revision and its 150 MHz grade
+     - ``STATUS`` bits [11:8] hold the flagged streams.
 
 Releases before 1.4 ignore bits [4:1] of a write to ``RFI_CONTROL``. Software
 written for the 0x53504C02 map that enables blanking with an all-ones word
@@ -735,3 +752,11 @@ would mask every stream on a 0x53504C03 block and so turn blanking off
 without notice. Software for the 0x53504C02 map must therefore write 0 to
 bits [4:1], and software for the new map writes the mask deliberately and
 reads ``ID`` first.
+
+On the 0x53504C03 map ``STATUS`` bits [11:8] always read 0. Software written
+for that map reads them as 1 on a 0x53504C04 block once a stream has flagged a
+window since START, whether or not blanking is enabled, and they stay 1 after
+the block stops. The release 1.5 change needs no write, so every write of
+the 0x53504C03 map keeps its meaning. Software that tests single ``STATUS``
+fields sees no change. Software that compares the whole word, or a range of
+bits that spans [11:8], with a fixed value must mask these bits first.

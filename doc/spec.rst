@@ -975,6 +975,51 @@ the detectors restart at each acquisition, so no acquisition sees two mask
 values. ``ID`` reads 0x53504C03 in release 1.4, as the Zeolite-SPOL Interface
 document gives in sections 6.3 and 9.
 
+9.5 Flagged Streams
+-------------------
+
+Release 1.5 adds four sticky bits, ``STATUS`` bits [11:8], so that software
+can tell which stream flags before it decides on the mask. Bit 8 + s reads 1
+when the detector has flagged at least one window of stream s (in the sample
+port's order) since the last START. The bit is set by the detector's raw
+flag, ahead of the mask and the enable, so a masked stream and a stream of a
+block with blanking disabled still set their bits. The detectors run in every
+acquisition whatever ``RFI_CONTROL`` holds.
+
+A bit is set only while ``STATUS.acquired`` is 1, that is in RUN and DRAIN.
+The detectors are cleared only at acquisition, and a window that was in
+flight when ABORT halted the block delivers its decisions up to nine cycles
+later. Those decisions can fall after an immediate START, in ACQUIRE, where
+they must not mark the new run. The first window after acquisition only
+loads the average (section 9.2), so it never sets a bit.
+
+The table below lists what changes the bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - ``STATUS`` bits [11:8]
+   * - reset
+     - cleared
+   * - START accepted in STOPPED
+     - cleared
+   * - window of stream s flagged in RUN or DRAIN
+     - bit 8 + s set
+   * - window decided in STOPPED or ACQUIRE
+     - unchanged
+   * - STOP, and the end of the drain that follows it
+     - kept
+   * - ABORT, in any state
+     - kept
+   * - refused write (SLVERR), including START while running
+     - unchanged
+
+``STATUS`` bits [15:12] read 0. ``ID`` reads 0x53504C04 in release 1.5. The
+register fields, and what software written for the 0x53504C03 map reads, are
+given in the Zeolite-SPOL Interface document, sections 6.2 and 9.
+
 10 150 MHz Grade
 ================
 

@@ -168,6 +168,7 @@ class Case:
         self.threshold = threshold
         self.mask = mask
         self.flagged = set()
+        self.status_flags = None
         self.references = {}
         self.result = None
         self.notes = []
@@ -322,11 +323,12 @@ def tiled(pattern, frames):
 
 
 def burst_case(name, seed, frames, length, bursts, threshold=model.RFI_THRESHOLD_RESET, low=70, high=90,
-               shift=0x00F):
-    # Bursts are (stream, frame, window) on the noisy sky; each one is meant to be the only flagged window
+               shift=0x00F, unflagged=()):
+    # Bursts are (stream, frame, window) on the noisy sky; each one is meant to be the only flagged window.
+    # Those in unflagged are meant to flag nothing.
     rng = np.random.default_rng(seed)
     streams = quantize_streams(noisy_sky(rng, frames).streams())
-    for stream, frame, window in bursts:
+    for stream, frame, window in list(bursts) + list(unflagged):
         add_burst(rng, streams, stream, frame, window, low, high)
     integrations = (frames - model.FIRST_SPECTRUM - 1) // length
     case = Case(name, sample_words(streams), shift, length, integrations, exact_integrations=True,
@@ -481,6 +483,68 @@ def case_mask_disabled():
     return mask_case("mask_disabled", 138, 16, 3, bursts, 0b0101, blanking=False)
 
 
+# ---------------------------------------------------------------------------
+# Flagged-stream status cases
+# ---------------------------------------------------------------------------
+
+def flag_case(name, seed, frames, length, bursts, mask=0, blanking=True, check=None, unflagged=()):
+    case = burst_case(name, seed, frames, length, bursts, unflagged=unflagged)
+    case.mask = mask
+    case.blanking = blanking
+    if check is not None:
+        case.check = check
+    return case
+
+
+FLAG_WINDOWS = (0, 3, 5, 7)
+
+
+def case_flag_stream(stream):
+    # One stream flags in frame 7, in a different window for each stream. The drains of L = 2 fall at
+    # spectra 5, 7, 9 and 11, so STATUS reads 0 in the first drain and the stream's bit from the second on.
+    # In flag_stream2 a burst on stream 1 in the first window after acquisition only seeds its average.
+    unflagged = [(1, 0, 0)] if stream == 2 else []
+    return flag_case(f"flag_stream{stream}", 141 + stream, 12, 2, [(stream, 7, FLAG_WINDOWS[stream])],
+                     unflagged=unflagged)
+
+
+def case_flag_masked():
+    # Stream 1 masked and the only stream that flags, so every spectrum is accepted
+    bursts = [(1, 5, 4), (1, 9, 7)]
+    return flag_case("flag_masked", 146, 12, 2, bursts, mask=0b0010, check=check_mask)
+
+
+def case_flag_disabled():
+    # Blanking off with no mask, streams 1 and 3 flag
+    bursts = [(1, 5, 6), (3, 8, 1)]
+    return flag_case("flag_disabled", 147, 12, 2, bursts, blanking=False, check=check_disabled)
+
+
+FLAG_HOLD_STOP = 15
+
+
+def case_flag_hold():
+    # Streams 0 and 3 flag in integrations 0 and 2. A stop in integration 5 drains at spectrum 15: stream 2
+    # flags in the last window of frame 16, decided while the block drains, and stream 1 in frame 19, after
+    # the block has stopped.
+    bursts = [(0, 4, 2), (3, 9, 7), (2, FLAG_HOLD_STOP + 1, model.RFI_WINDOWS - 1), (1, 19, 3)]
+    return flag_case("flag_hold", 148, 22, 2, bursts, check=check_flag_hold)
+
+
+def case_flag_reset():
+    # Stream 2 flags in frame 4, seen in the drains from spectrum 5 on, ahead of a reset in mid-run
+    return flag_case("flag_reset", 149, 10, 1, [(2, 4, 5)])
+
+
+FLAG_ABORT_FRAME = 1
+
+
+def case_flag_abort():
+    # Stream 3 flags in the last window of frame 1, the last decision of its window. The testbench aborts
+    # around its last sample and starts again at once.
+    return flag_case("flag_abort", 150, 8, 1, [(3, FLAG_ABORT_FRAME, model.RFI_WINDOWS - 1)])
+
+
 CASES = {
     "workload": case_workload,
     "length1": case_length1,
@@ -510,6 +574,15 @@ CASES = {
     "mask_frame_end": case_mask_frame_end,
     "mask_all": case_mask_all,
     "mask_disabled": case_mask_disabled,
+    "flag_stream0": lambda: case_flag_stream(0),
+    "flag_stream1": lambda: case_flag_stream(1),
+    "flag_stream2": lambda: case_flag_stream(2),
+    "flag_stream3": lambda: case_flag_stream(3),
+    "flag_masked": case_flag_masked,
+    "flag_disabled": case_flag_disabled,
+    "flag_hold": case_flag_hold,
+    "flag_reset": case_flag_reset,
+    "flag_abort": case_flag_abort,
 }
 
 
@@ -859,6 +932,50 @@ def check_fullscale(case, width):
     check_blanking(case, width)
 
 
+def check_flag_hold(case, width):
+    # Two streams flagged in different integrations before the stop, one more only in the last window of the
+    # frame after the stop's drain spectrum, and a later flag that the stopped block must not take
+    status = case.status_flags
+    stop = FLAG_HOLD_STOP
+    before, drained = status[stop], status[stop + 1]
+    first = [s for s in range(4) if (before >> s) & 1]
+    check(len(first) == 2 and status[stop - 2] == before and drained != before and status[stop + 2] == drained
+          and status[-1] != drained,
+          f"{case.name}: STATUS[11:8] {status[stop - 2]:x}, {before:x}, {drained:x}, {status[stop + 2]:x} from frame "
+          f"{stop - 2} to {stop + 2}, {status[-1]:x} at the end")
+    late = {int(u) for u, s in np.argwhere(case.result.rfi.flags[stop + 1])}
+    check(late == {model.RFI_WINDOWS - 1}, f"{case.name}: frame {stop + 1} flags windows {sorted(late)}")
+    onsets = [next(f for f, value in enumerate(status) if (value >> s) & 1) for s in first]
+    integrations = {(f - model.FIRST_SPECTRUM) // case.length for f in onsets}
+    check(len(integrations) == 2, f"{case.name}: both streams first flag in integration {integrations}")
+    check_blanking(case, width)
+
+
+def check_status(case, width):
+    # STATUS[11:8] from the detectors' raw flags, with the threshold that the testbench writes
+    result = case.result
+    trace = result.rfi if result.rfi is not None else model.detect(case.samples, case.threshold)
+    check(trace is not None, f"{case.name}: no acquisition, so no detector trace")
+    check((len(case.samples) - result.acquisition_index) % FRAME == 0,
+          f"{case.name}: the samples end inside a frame, whose last windows would take the flush zeros")
+    check(not trace.flags[0, 0].any(), f"{case.name}: the first window after acquisition is flagged")
+    status = model.flagged_status(trace)
+
+    # The flush zeros flag nothing, so the last value holds to the end of the testbench's stream
+    flushed = model.detect(np.concatenate((case.samples, np.zeros(FLUSH_FRAMES * FRAME, dtype=np.int64))),
+                           case.threshold)
+    check(model.flagged_status(flushed) == status + [status[-1]] * FLUSH_FRAMES,
+          f"{case.name}: the flush zeros change STATUS[11:8]")
+    if case.flagged:
+        streams = sum(1 << s for s in {stream for _, _, stream in case.flagged})
+        check(status[-1] == streams, f"{case.name}: STATUS[11:8] {status[-1]:x} for flags on streams {streams:04b}")
+    case.status_flags = status
+    if status[-1]:
+        onsets = [f"stream {s} from frame {next(f for f, value in enumerate(status) if (value >> s) & 1)}"
+                  for s in range(4) if (status[-1] >> s) & 1]
+        case.notes.append(f"STATUS[11:8] {status[-1]:x} at the end, " + ", ".join(onsets))
+
+
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
@@ -894,6 +1011,7 @@ def write_case(case, directory):
     }
     if case.final_revision:
         files["accepted.hex"] = [f"{count:04x}" for count in result.accepted]
+    files["flagged.hex"] = [f"{value:01x}" for value in case.status_flags]
     descriptions = {
         "config.hex": "case settings,",
         "window.hex": "window words,",
@@ -901,6 +1019,7 @@ def write_case(case, directory):
         "samples.hex": "valid samples,",
         "results.hex": "expected result words,",
         "accepted.hex": "expected ACCEPTED per integration,",
+        "flagged.hex": "expected STATUS[11:8] after each frame,",
     }
     for name, lines in files.items():
         text = banner(name, f"{case.name} {descriptions[name]} {source}") + lines
@@ -922,6 +1041,8 @@ def check_files(case, directory):
         accepted = read_hex(directory / "accepted.hex")
         check(accepted == case.result.accepted, f"{case.name}: accepted.hex reads back as {accepted}")
     check(config == expected_config, f"{case.name}: config.hex reads back as {config}")
+    flagged = read_hex(directory / "flagged.hex")
+    check(flagged == case.status_flags, f"{case.name}: flagged.hex does not read back")
     check(samples == [int(word) for word in case.samples], f"{case.name}: samples.hex does not read back")
     decoded = []
     for word in results:
@@ -930,7 +1051,7 @@ def check_files(case, directory):
         decoded.append((tag, totals))
     check(decoded == list(case.result), f"{case.name}: results.hex does not read back")
     for name, digits in (("window.hex", 16), ("calibration.hex", 16), ("samples.hex", 9),
-                         ("results.hex", 35)):
+                         ("results.hex", 35), ("flagged.hex", 1)):
         lines = [line for line in (directory / name).read_text().splitlines() if not line.startswith("//")]
         check(all(len(line) == digits for line in lines), f"{case.name}: {name} lines are not {digits} digits")
 
@@ -942,6 +1063,7 @@ def check_files(case, directory):
 def build(name, width):
     case = CASES[name]()
     case.result = case.run(width)
+    check_status(case, width)
     check_common(case, width)
     if case.final_revision:
         check_rfi_common(case, width)

@@ -482,6 +482,35 @@ def spectra_words(streams, window, calibration, shift, width, status=None):
     return words
 
 
+def _acquire(samples_with_sync):
+    """First sync, misplaced sync and the signed streams (4, frames, 512) from it, or None without a sync."""
+    sync, data = _split_samples(samples_with_sync)
+    sync_positions = np.flatnonzero(sync)
+    if sync_positions.size == 0:
+        return None
+    start = int(sync_positions[0])
+    later = sync_positions[1:] - start
+    frames = (data.size - start) // FRAME
+    block = data[start:start + frames * FRAME].reshape(frames, FRAME)
+    streams = np.stack([((block >> (8 * s)) & 0xFF) for s in range(4)]).astype(np.int64)
+    streams = np.where(streams >= 128, streams - 256, streams)
+    return start, bool(np.any(later % FRAME != 0)), streams
+
+
+def detect(samples_with_sync, threshold):
+    """Detector trace from the first sync. The detectors run whatever the blanking enable and mask."""
+    acquisition = _acquire(samples_with_sync)
+    if acquisition is None:
+        return None
+    return rfi_detect(acquisition[2], threshold)
+
+
+def flagged_status(trace):
+    """STATUS[11:8] once each frame from acquisition is decided: bit s for a stream flagged so far."""
+    seen = np.logical_or.accumulate(trace.flags.any(axis=1), axis=0)
+    return [sum(int(flag) << s for s, flag in enumerate(row)) for row in seen]
+
+
 def run(samples_with_sync, window, calibration, shift, length, width, accept=None, rfi_threshold=None,
         blanking=False, mask=0):
     """Continuous run from the first sync; accept[f] gates spectrum f (default all).
@@ -495,24 +524,17 @@ def run(samples_with_sync, window, calibration, shift, length, width, accept=Non
         raise ValueError("a stream mask needs rfi_threshold")
     check_mask(mask)
     result = RunResult()
-    sync, data = _split_samples(samples_with_sync)
-    sync_positions = np.flatnonzero(sync)
-    if sync_positions.size == 0:
+    acquisition = _acquire(samples_with_sync)
+    if acquisition is None:
         return result
-
-    # Acquisition and framing
-    start = int(sync_positions[0])
-    later = sync_positions[1:] - start
+    start, sync_error, streams = acquisition
+    frames = streams.shape[1]
     result.acquired = True
     result.acquisition_index = start
-    result.sync_error = bool(np.any(later % FRAME != 0))
-    frames = (data.size - start) // FRAME
+    result.sync_error = sync_error
     result.frames = frames
     if frames == 0:
         return result
-    block = data[start:start + frames * FRAME].reshape(frames, FRAME)
-    streams = np.stack([((block >> (8 * s)) & 0xFF) for s in range(4)]).astype(np.int64)
-    streams = np.where(streams >= 128, streams - 256, streams)
 
     # Data path
     status = {}
@@ -841,6 +863,12 @@ def _self_test():
     off = run(samples, taps, calibration, 0x03F, 2, 16, rfi_threshold=RFI_THRESHOLD_RESET, mask=0b1111)
     report("rfi mask with blanking off", list(off) == list(plain) and off.accepted == [2, 2, 2, 2],
            f"accepted {off.accepted}")
+
+    # RFI status bits: the raw flags of each stream, whatever the blanking enable and mask
+    status = flagged_status(blanked.rfi)
+    same_status = (status == flagged_status(masked.rfi) == flagged_status(unblanked.rfi)
+                   == flagged_status(detect(samples, RFI_THRESHOLD_RESET)))
+    report("rfi status bits per stream", status == [0] * 4 + [2] * 8 and same_status, f"status {status[3:6]}")
 
     # RFI mask outside its four bits is refused
     try:
