@@ -234,6 +234,11 @@ include eco/tb_mask.mk
 include eco/mask_eco.mk
 include eco/stream_power.mk
 include eco/mask_checks.mk
+include eco/flag.mk
+include eco/tb_flag.mk
+include eco/flag_checks.mk
+include eco/flag_eco.mk
+include eco/flag_grade.mk
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -365,30 +370,43 @@ power-sources: $(FINAL_DB)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.4 from one checkout: release 1.2 of the base, and the final
-# revision and its 150 MHz grade with the stream mask, each an ECO of its
-# release 1.2 or 1.3 layout. The layouts, views and benches are built first
-# in one make, the three sign-off commands then run SIGNOFF_JOBS at a time
-# at SIGNOFF_THREADS each, and the project's scripts follow for each. Every
-# part runs even when another failed. On the 47 GB machine the kernel
-# killed one of three commands side by side, and later one of two, so they
-# run one at a time unless SIGNOFF_JOBS says otherwise.
-SIGNOFF_LAYOUTS := recover-final recover-views power-sources metal-eco rfi-metal-eco mask-eco-rfi mask-views-rfi \
-                   mask-eco-grade mask-views-grade mask-bench-files
-SIGNOFF_PARTS   := recover mask-rfi mask-grade
+# Release 1.5 from one checkout: release 1.2 of the base, and the final
+# revision and its 150 MHz grade with the status bits, each a metal-only
+# ECO of its release 1.4 layout. The layouts, views and benches are built
+# first in one make, the three sign-off commands then run SIGNOFF_JOBS at a
+# time at SIGNOFF_THREADS each, and the project's scripts follow for each.
+# Every part runs even when another failed. On the 47 GB machine the
+# kernel killed one of three commands side by side, and later one of two,
+# so they run one at a time unless SIGNOFF_JOBS says otherwise.
+SIGNOFF_LAYOUTS := recover-final recover-views power-sources metal-eco rfi-metal-eco flag-eco-rfi flag-views-rfi \
+                   flag-eco-grade flag-views-grade flag-bench-files
+SIGNOFF_PARTS   := recover flag-rfi flag-grade
 SIGNOFF_JOBS    ?= 1
 SIGNOFF_THREADS ?= 8
 
-signoff:
+# $(1): layouts, $(2): parts, $(3): the line of a pass
+define signoff_release
 	@status=0; \
-	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || status=1; \
+	$(MAKE) --no-print-directory $(1) || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) THREADS=$(SIGNOFF_THREADS) \
-	    $(addprefix signoff-command-,$(SIGNOFF_PARTS)) || status=1; \
-	  for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory signoff-scripts-$$part || status=1; done; \
+	    $(addprefix signoff-command-,$(2)) || status=1; \
+	  for part in $(2); do $(MAKE) --no-print-directory signoff-scripts-$$part || status=1; done; \
 	fi; \
-	if [ $$status -eq 0 ]; then echo "the base and both mask layouts signed off"; else echo "sign-off failed, see above"; fi; \
+	if [ $$status -eq 0 ]; then echo "$(3)"; else echo "sign-off failed, see above"; fi; \
 	exit $$status
+endef
+
+signoff:
+	$(call signoff_release,$(SIGNOFF_LAYOUTS),$(SIGNOFF_PARTS),the base and both status layouts signed off)
+
+# Release 1.4: the base's release 1.2 and both stream mask layouts
+SIGNOFF_LAYOUTS_1.4 := recover-final recover-views power-sources metal-eco rfi-metal-eco mask-eco-rfi mask-views-rfi \
+                       mask-eco-grade mask-views-grade mask-bench-files
+SIGNOFF_PARTS_1.4   := recover mask-rfi mask-grade
+
+signoff-1.4:
+	$(call signoff_release,$(SIGNOFF_LAYOUTS_1.4),$(SIGNOFF_PARTS_1.4),the base and both mask layouts signed off)
 
 # Release 1.3: release 1.2 of both revisions, each laid out again with the
 # settings of flow/recover.tcl and signed off against its release 1.1
