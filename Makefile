@@ -266,7 +266,7 @@ layout-checks: $(FINAL_DB)
 
 # Steps run side by side, each in a make of its own with a pinned thread
 # count, and each runs even when another failed. The last line counts them.
-CI_STEPS := check-tools model-test formal bench mask-bench final layout-checks early check-floorplan \
+CI_STEPS := check-tools model-test formal bench flag-bench final layout-checks early check-floorplan \
             check-floorplan-bad equiv equiv-layout
 CI_LOGS  := build/ci
 CI_JOBS  := $(addprefix ci-,$(CI_STEPS))
@@ -274,14 +274,14 @@ CI_JOBS  := $(addprefix ci-,$(CI_STEPS))
 .PHONY: $(CI_JOBS)
 
 # Threads of each step. No more than 15 are busy at any time, because final,
-# mask-bench, bench and the quick steps start together (6 + 4 + 3 + 2), and
+# flag-bench, bench and the quick steps start together (6 + 4 + 3 + 2), and
 # layout-checks and the short layout steps take the place of final and the
 # quick steps (6 + 2).
 CI_THREADS.check-tools         := 2
 CI_THREADS.model-test          := 2
 CI_THREADS.formal              := 2
 CI_THREADS.bench               := 3
-CI_THREADS.mask-bench          := 4
+CI_THREADS.flag-bench          := 4
 CI_THREADS.final               := 6
 CI_THREADS.layout-checks       := 6
 CI_THREADS.early               := 2
