@@ -12,3 +12,4 @@ beam of a dual-polarization millimetre receiver, in IHP SG13G2 at 130 MHz.
    interface
    integration
    design_review
+   release_history
