@@ -571,7 +571,107 @@ stands beside it as the duty-cycled case.
 The drop is the block's own, with each rail fed as in section 7, and leaves
 at least 2.86% of the 3% limit to the chip.
 
-11 Estimated or Not Checked
+11 Release 1.5: Flagged-Stream Status
+=====================================
+
+Release 1.5 ships the base revision's release 1.2 layout unchanged and the
+final revision and its 150 MHz grade with four sticky status bits, one per
+stream, that show which stream the detector has flagged since the last
+START. Both layouts are ECOs of their release 1.4 layouts, so outline,
+pins, pin order, macro placement, supply grid and clock tree cells equal
+those of release 1.4, and the chip integration of sections 2 to 5 and 9 is
+unchanged. The final revision's change is metal only: no cell was added,
+removed, moved or resized, and fill is unchanged. No metal-only change
+closed in the grade at 6.666 ns, so the grade's change is a
+placement-frozen ECO by the method of release 1.4, which adds cells in free
+sites and keeps every start cell in place (run flag_eco_01).
+
+11.1 Register Map
+-----------------
+
+``STATUS`` bits [11:8] are the flagged bits of streams 0 to 3, and ``ID``
+reads 0x53504C04. The interface document gives the field in section 6.2
+and the revisions of the map in section 9. Software written for the
+0x53504C03 map reads bits [11:8] as 0 there, and must mask them now.
+
+11.2 ECO Figures
+----------------
+
+The figures below come from run flag_eco_01, with the start at the
+release 1.4 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Final revision 1.5
+     - Grade 1.5
+   * - method
+     - metal only, spare cells
+     - placement frozen, new cells
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 392, 81, 0, 0
+   * - spare cells taken
+     - 66 in 26 groups
+     - none
+   * - functional setup at slow (ns)
+     - +0.055
+     - +0.157
+   * - hold at fast and slow (ns)
+     - +0.052, +0.198
+     - +0.053, +0.209
+
+The final revision's status registers are four spare flops
+(``spare_103_flop``, ``spare_097_flop``, ``spare_098_flop``,
+``spare_085_flop`` for streams 0 to 3), each on a plain ``clk`` leaf that had
+room. They joined four ``clk`` chains, which now hold 792 and 793 flops.
+The grade's status registers are new cells named after the RTL
+(``u_ctrl.stream_flagged[0]`` to ``[3]``), all on ``clknet_leaf_108_clk``.
+
+11.3 Spare Cells Left
+---------------------
+
+The final revision's change took spares around the register block. The
+largest distance from a row site to the nearest spare left of each master
+is given below (``scripts/spare_use.py``, run flag_eco_01). The grade keeps
+all 152 groups of release 1.4 untaken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Master
+     - Untaken
+     - Largest distance
+   * - ``sg13g2_nand2_1``
+     - 281
+     - 567.3 um, at 803.76, 1362.69 um
+   * - ``sg13g2_nor2_1``
+     - 298
+     - 245.3 um
+   * - ``sg13g2_inv_1``
+     - 295
+     - 374.3 um
+   * - ``sg13g2_mux2_1``
+     - 152
+     - 166.1 um
+   * - ``sg13g2_buf_1``
+     - 128
+     - 586.3 um
+   * - ``sg13g2_sdfrbpq_1``
+     - 148
+     - 382.9 um
+   * - whole groups
+     - 126
+     - 671.2 um, at 674.16, 1317.33 um
+
+A later change near the register block finds NAND2 cells and buffers
+within about 570 um, and must reach further than release 1.4's 200 um for
+a whole group.
+
+12 Estimated or Not Checked
 ===========================
 
 - The SRAM timing rests on the kit's SRAM Liberty views, which have no
@@ -592,5 +692,6 @@ at least 2.86% of the 3% limit to the chip.
   mask_signoff_150_01); over the whole workload every macro does.
 - That a masked stream's running average still updates is not visible at
   the ports, and it is checked in the model only (run mask_bench_01).
-- The spare cells are placed, tied and routed to their tie cells, and their
-  function is not simulated, since no output is used.
+- The untaken spare cells are placed, tied and routed to their tie cells,
+  and their function is not simulated, since no output is used. The taken
+  ones run in the gate-level simulations of the final revision's sign-off.
