@@ -182,3 +182,15 @@ flag-frozen-bad-rfi:
 
 flag-frozen-bad-grade:
 	@$(call flag_frozen_bad,signoff/$(DESIGN)_150_flag.toml,$(FLAG_ECO_GRADE),placement)
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+# The final revision's release 1.5 layout with the ECO's nets highlighted,
+# 640 pixels wide in 64 colours, for the README
+.PHONY: flag-picture
+
+flag-picture: flag-eco-rfi
+	RESULTS_DIR=$(abspath $(FLAG_ECO_RFI)) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_eco.tcl
+	convert $(FLAG_ECO_RFI)/final/$(DESIGN)_eco.png -resize 640x -colors 64 doc/images/spol_rfi_flag_eco.png
