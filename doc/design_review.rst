@@ -635,3 +635,123 @@ items come from the reading, the M items from the review of the plan.
        fails when the ``clk`` chains differ by more than one flop.
      - Run mask_eco_01 (14 chains of 792 and one of 793 in each layout),
        with a must-fail copy with one flop moved between chains.
+
+7 Review of Release 1.4 and of the Status Bit ECO
+=================================================
+
+What landed for release 1.4 was read at commit 022740b (the README, runs
+mask_eco_01, mask_signoff_01, release_06, stream_power_01 and
+mask_bench_01, the pending list, the configurations and the picture), and
+the plan's section on the status bits was reviewed in the same way as the
+plan. The N items come from the reading, the P items from the review of
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 34 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Of about 1,700 leaf buffers only 149 (final revision) and 195
+       (grade) are plain. A spare flop on the detector's gated clock gets no
+       edge while the block is stopped, so START cannot clear its bit, and
+       in the grade an SRAM tap or early branch moves its clock by up to
+       1.1 ns.
+     - Serious
+     - The clock comes from the nearest leaf reached from the port by
+       buffers alone, with no clock gate, SRAM tap, repeater or late read
+       clock on the way, with room under the fanout limit, a start edge
+       under 0.17 ns and fast hold of at least 0.08 ns at its sinks.
+     - Run flag_eco_01 (149 plain leaves of 1,714; the four leaves taken),
+       and the equivalence and clock-edge checks of release_07.
+   * - P2
+     - The reset trees are built in groups of eight, the fanout limit, and
+       a spare buffer cannot drive a reset branch.
+     - Serious
+     - The reset comes from a leaf of the register block's reset tree with
+       fewer than eight loads, within 150 um, as a condition of the choice
+       of the spare flop.
+     - Run flag_eco_01 (added spans 7.6 to 95.6 um), and the electrical
+       check and noise estimate of release_07.
+   * - P3
+     - Moving the far mask registers out of their chains leaves 791 where
+       no spare flop can reach, a spread of two.
+     - Serious
+     - The mask registers stay. Used spare flops join the shortest chains
+       with a member within 300 um; the scan checks count a used spare
+       flop as a functional flop that must be on its chain.
+     - Run flag_eco_01 (chains of 792 and 793), and the scan trace of
+       release_07 with a must-fail copy that takes a used spare flop off
+       its chain.
+   * - P4
+     - The testbench sets ``ID`` to 0x53504C03 and compares ``STATUS``
+       through bits [6:0], and no case file can state bits [11:8].
+     - Serious
+     - A testbench patch of its own sets the new ``ID``, widens the
+       compare to bits [11:8] and reads each case's expected bits from a
+       new file that the model's generator writes.
+     - Run flag_bench_01 (cases ``flag_*`` on the RTL), and the gate-level
+       runs of release_07 on both netlists.
+   * - P5
+     - An ABORT in the last window of a run, followed at once by START,
+       delivers stream 3's flag in the new run's ACQUIRE and sets bit 11.
+     - Serious
+     - The bits are set only while ``STATUS.acquired`` is 1.
+     - Run flag_bench_01 (case ``flag_abort``).
+   * - P6
+     - North-south nets cross the macro field only in the channel near
+       x = 700 um or east of x = 1,440 um, with 700 um or more unbuffered.
+     - Minor
+     - Both sides of the status registers were routed and timed on the
+       frozen base before the choice; the register block's side needs the
+       early detector outputs to cross, the detector's side the late start
+       term.
+     - Run flag_eco_01, section 3 (-1.532 ns beside the detector, +0.008
+       ns beside the register block).
+   * - P7
+     - The final revision has +0.058 ns, and release 1.4's reroute cost a
+       start-cell path 0.128 ns.
+     - Minor
+     - After each round the start nets that the router moved are listed
+       with their slack at the start and after; one on a path within 0.15
+       ns that lost slack is routed again on Metal4 and Metal5.
+     - Run flag_eco_01, section 4 (45 moved, none within 0.25 ns at the
+       start, worst setup 0.583 ns and hold 0.164 ns after).
+   * - P8
+     - An added sink delays the leaf's other sinks while fast hold has
+       +0.052 ns.
+     - Minor
+     - The leaf's fast hold slack is part of the choice (at least 0.08 ns).
+     - Run flag_eco_01 (leaves with 0.163 to 0.209 ns), and hold at fast
+       of release_07.
+   * - N1
+     - ``make signoff`` of release 1.4 never passed as one run.
+     - Serious
+     - The target runs the sign-off commands one at a time.
+     - Run signoff_08 (release 1.4 as one run), and release_07 (release
+       1.5 as one run).
+   * - N2
+     - The final revision lost 0.124 ns of setup on a path of start cells
+       alone, because the router moved its wires beside 1,504 rerouted
+       nets.
+     - Serious
+     - P7's rule, and a metal change that touches 159 nets.
+     - Run flag_eco_01 (functional setup +0.055 ns against +0.058 ns at
+       the start).
+   * - N3
+     - Two mask registers per layout have scan links of 1.0 to 1.7 mm.
+     - Minor
+     - None in release 1.5: their link buffers are start cells that a
+       metal change cannot remove. Listed in the README until a
+       re-layout.
+     - README, open items.
+   * - N4
+     - The README is 24,000 characters and carries five releases.
+     - Minor
+     - The README holds release 1.5 alone; earlier releases are in the
+       release history.
+     - ``doc/release_history.rst``.

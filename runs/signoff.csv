@@ -33,6 +33,23 @@ spol_150,setup_slack_ns,0.1731
 spol_150,synth_cells,96017
 spol_150,timed_endpoints,65063
 spol_150,wire_length_um,6.44e+06
+spol_150_flag,bench_bins_per_sideband,256
+spol_150_flag,bench_cycles_per_spectrum,512
+spol_150_flag,bench_stream_end_ns,470340
+spol_150_flag,bench_stream_start_ns,301063
+spol_150_flag,cell_area_um2,1.76532e+06
+spol_150_flag,core_area_um2,6.43185e+06
+spol_150_flag,die_area_um2,6.55316e+06
+spol_150_flag,excepted_endpoints,2070
+spol_150_flag,exceptions,7
+spol_150_flag,hold_slack_ns,0.052953
+spol_150_flag,max_delays_ns,33.9996
+spol_150_flag,period_ns,6.666
+spol_150_flag,power_mw,374.83
+spol_150_flag,setup_slack_ns,0.157087
+spol_150_flag,synth_cells,96389
+spol_150_flag,timed_endpoints,65119
+spol_150_flag,wire_length_um,6.56118e+06
 spol_150_mask,bench_bins_per_sideband,256
 spol_150_mask,bench_cycles_per_spectrum,512
 spol_150_mask,bench_stream_end_ns,470340
@@ -101,6 +118,23 @@ spol_rfi,setup_slack_ns,0.385633
 spol_rfi,synth_cells,96017
 spol_rfi,timed_endpoints,52972
 spol_rfi,wire_length_um,6.40644e+06
+spol_rfi_flag,bench_bins_per_sideband,256
+spol_rfi_flag,bench_cycles_per_spectrum,512
+spol_rfi_flag,bench_stream_end_ns,542732
+spol_rfi_flag,bench_stream_start_ns,347402
+spol_rfi_flag,cell_area_um2,1.74044e+06
+spol_rfi_flag,core_area_um2,6.43185e+06
+spol_rfi_flag,die_area_um2,6.55316e+06
+spol_rfi_flag,excepted_endpoints,2070
+spol_rfi_flag,exceptions,7
+spol_rfi_flag,hold_slack_ns,0.052106
+spol_rfi_flag,max_delays_ns,34.6152
+spol_rfi_flag,period_ns,7.692
+spol_rfi_flag,power_mw,322.814
+spol_rfi_flag,setup_slack_ns,0.055413
+spol_rfi_flag,synth_cells,96389
+spol_rfi_flag,timed_endpoints,65119
+spol_rfi_flag,wire_length_um,6.50048e+06
 spol_rfi_mask,bench_bins_per_sideband,256
 spol_rfi_mask,bench_cycles_per_spectrum,512
 spol_rfi_mask,bench_stream_end_ns,542732
