@@ -95,8 +95,15 @@ After the recorded run, the release runs of both status configurations
 4 Release runs
 --------------
 
-Started at 00:25, after the recorded run; no result had been written when
-this record was committed.
+Both passed with nothing open, from 00:25 to 01:25, each reading
+``0 of 116 locked files are missing or changed`` and ``0 pending rows are
+not on the locked list``, and the record check 19 of 19 figures within
+their bounds of ``runs/signoff.csv``::
+
+    SIGNOFF PASS spol_rfi_flag: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS spol_150_flag: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures equal those of section 1.
 
 5 Not run
 ---------

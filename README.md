@@ -54,7 +54,7 @@ signoff_08).
 | Utilization, start + added - removed | at most 56% | 54.48% | 54.48% | 54.51% | 54.61% |
 | Clock edges, every pin, corner and mode | 0.20 ns at slow | 0.179 ns worst | 0.179 ns worst | 0.185 ns worst | 0.186 ns worst |
 | `clk` chains, `aclk` chain | within one flop | 14 of 792 and 1 of 793, 98 | 10 of 792 and 5 of 793, 98 | 14 of 792 and 1 of 793, 98 | 10 of 792 and 5 of 793, 98 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (release_07) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (release_07) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; release bars, 31 (release_07) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; release bars, 31 (release_07) |
 
 Release 1.4's stream power takes the macros from their access rates
 (`scripts/macro_power.py`), since the check puts the eight accumulator planes
@@ -70,7 +70,10 @@ Closed:
   both status layouts, 30 checks each with the lock applied, every project
   script passing and every must-fail copy failing (run release_07). The
   final revision's frozen check keeps the base layers (0 changes) and
-  reports 0 cells added, removed, resized and moved.
+  reports 0 cells added, removed, resized and moved. The release runs
+  (`--release`) of both status configurations in the same checkout gave
+  SIGNOFF PASS with nothing open, 31 checks each, `0 of 116 locked files
+  are missing or changed` and record 19 of 19.
 - `make signoff-1.4` (then `make signoff`) passed as one run in a clean
   checkout, with release 1.4's figures (run signoff_08).
 - Bench, coverage (100% of lines and branches) and mutants of the 1.5 RTL at
@@ -94,8 +97,6 @@ Open, with reasons:
   recover_01).
 - Mutants 10, 14, 99, 103 and 104 survive; mutants_01 shows that none can
   change an output (runs flag_bench_01, mutants_01). The mutant bars are met.
-- The release runs (`--release`) of both status configurations ran after
-  the recorded run; their result is in run release_07, section 4.
 - Not run: the kit's extra DRC rules and density rules, glitch power,
   crossings in the scan mode, capture at the functional clock rates, a
   detector-side trial of the grade, and `.ci/run` in this session.
