@@ -84,3 +84,6 @@ spol_150_a14,2026-12-25,842b030,final,0.173,0.000,0.053,0,0,,,"Grade, attempt 14
 grade_signoff_01,2026-12-25,a69bf96,signoff,0.173,0.000,0.053,0,0,1737373,114899,"150 MHz grade: SIGNOFF PASS, 30 passed incl. lock and frozen; every own script passes; 109.89 mW by the check, 149.3 mW with SRAMs from their access rates; IR 0.090%"
 signoff_07,2026-12-25,a69bf96,signoff,0.173,0.000,0.053,0,0,1737373,114899,"Clean make signoff of release 1.3: spol_recover, spol_rfi_recover and spol_150 each SIGNOFF PASS with 30 checks incl. lock and frozen; every own script passes on all three; releases 1.0 to 1.2 rebuilt DEF for DEF"
 release_05,2026-12-25,a69bf96,signoff,0.173,0.000,0.053,0,0,1737373,114899,"Release bars on spol_150: SIGNOFF PASS, 31 passed incl. lock (applied, 0 of 116 locked files changed) and record 19 of 19"
+flag_eco_01,2026-12-25,2bddc7f,eco,0.055,0.000,0.052,0,0,,,"Status bits: final revision metal-only from spares (0 cells added, removed, resized, moved; 66 spares taken); grade placement-frozen (392 added, 81 swept, +0.157 ns) after four metal attempts missed"
+signoff_08,2026-12-25,022740b,signoff,0.058,0.000,0.052,0,0,,,"make signoff of release 1.4 as one run in a clean checkout: three SIGNOFF PASS, 30 checks each, every own script passes; 2 h 21 min"
+release_07,2026-12-26,19223b5,signoff,0.055,0.000,0.052,0,0,,,"make signoff of release 1.5 as one run in a clean checkout: spol_recover, spol_rfi_flag and spol_150_flag SIGNOFF PASS, every own script passes; release bars on both status configurations: 31 passed, lock applied, record 19 of 19"

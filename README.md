@@ -38,7 +38,8 @@ not metal-only**: it is a placement-frozen ECO by the method of release 1.4,
 with 392 cells added in free sites and every start cell in place.
 
 The table gives the targets of release 1.5 against release 1.4. Release
-1.5's figures come from commit 19223b5 (run release_07); release 1.4's from
+1.5's figures come from commit 19223b5 (run release_07; later commits hold
+records and documents only); release 1.4's from
 commit 5c738c8 (runs mask_signoff_01, mask_signoff_150_01, confirmed by
 signoff_08).
 
