@@ -690,8 +690,13 @@ a whole group.
 - Over the stream only the eight accumulator planes differ from the power
   check by more than 5% (runs stream_power_01, mask_signoff_01 and
   mask_signoff_150_01); over the whole workload every macro does.
-- That a masked stream's running average still updates is not visible at
-  the ports, and it is checked in the model only (run mask_bench_01).
+- A masked stream's running average still updates. From release 1.5 this
+  shows at the ports, because a masked stream still sets its bit in
+  ``STATUS`` bits [11:8], and a slow power ramp flags only against an average
+  that does not follow it. The testbench compares the bits of masked streams
+  with the model (run flag_bench_01), but no case puts a slow ramp on a
+  masked stream, so the update is checked in the model only (run
+  mask_bench_01) and not by the testbench.
 - The untaken spare cells are placed, tied and routed to their tie cells,
   and their function is not simulated, since no output is used. The taken
   ones run in the gate-level simulations of the final revision's sign-off.

@@ -311,7 +311,11 @@ Address bits [1:0] are ignored. The following rules add to the protocol.
 - ``s_axi_awready`` and ``s_axi_wready`` rise together once both
   ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, so the address and data of a
   write are accepted in one cycle.
-- If a read and a write are both pending in one cycle, the write goes first.
+- If a read and a write (both ``s_axi_awvalid`` and ``s_axi_wvalid`` high)
+  are pending at the edge at which the idle subordinate chooses, the write
+  goes first. The chosen ready rises at that edge, and the request is
+  accepted at the next one. A write that arrives once ``s_axi_arready`` is
+  high follows the read.
 - The write response is returned only after the ``clk`` side has acted on the
   write, so a read issued after the response sees its effect.
 - A read returns the value after all earlier writes.
@@ -598,7 +602,8 @@ the winning command acts.
 
 "RUN before spectrum 3" means that the first bin of spectrum 3 has not yet
 reached the planes. A second STOP after a STOP that is waiting for the end of
-its integration has no further effect and is answered OKAY.
+its integration has no further effect and is answered OKAY. A write with none
+of bits [2:0] set is answered OKAY and has no effect.
 
 7.2 Accesses in Each State
 --------------------------
@@ -665,13 +670,15 @@ outcome of each.
      - It is judged in the state in which the ``clk`` side acts on it. It is
        either refused with no effect or carried out in full, and either order
        is allowed.
-   * - read and write pending in one cycle, on any addresses
+   * - read and write pending when the subordinate chooses (section 5)
      - The write goes first, and a read of the same address returns the new
        value.
    * - write while running or draining
      - Refused as in section 7.2, with no effect on the memory or register.
    * - STOP acting in the cycle in which spectrum 3 reaches the planes
      - Either the immediate stop or the stop after the integration is allowed.
+   * - STOP acting in the cycle in which an integration ends at the planes
+     - Either that integration or the next one is the last to be drained.
    * - ``sample_sync`` in the cycle in which START acts
      - Acquisition at that sync or at the next one is allowed.
    * - ABORT during a drain
@@ -707,10 +714,12 @@ edge, the outputs take the values listed below.
 
 After ``rst_n`` rises, each domain is released on the second rising edge of
 its own clock. An AXI4-Lite request may be presented in the first cycle after
-``rst_n`` rises, and it is accepted once both domains are released. A
-transaction in progress when ``rst_n`` falls is dropped without a response,
-and the fabric is reset with the block. A memory write whose response had not
-been returned leaves the word with either its old or its new value.
+``rst_n`` rises. The ready outputs first rise at the fourth rising edge of
+``s_axi_aclk`` after ``rst_n`` rises, so a request presented at once is
+accepted at the fifth. A transaction in progress when ``rst_n`` falls is
+dropped without a response, and the fabric is reset with the block. A memory
+write whose response had not been returned leaves the word with either its
+old or its new value.
 
 After reset the block is in STOPPED with ``LENGTH`` = 1, ``SHIFT`` = 0x1FF and
 ``STATUS`` = 0, and the final revision's ``RFI_CONTROL``, ``RFI_THRESHOLD``
