@@ -433,11 +433,11 @@ on write.
    * - ``STATUS``
      - 4
      - ``overflow_x``
-     - sticky, FFT X saturated, cleared by START
+     - sticky, FFT X saturated in RUN or DRAIN, cleared by START
    * - ``STATUS``
      - 5
      - ``overflow_y``
-     - sticky, FFT Y saturated, cleared by START
+     - sticky, FFT Y saturated in RUN or DRAIN, cleared by START
    * - ``STATUS``
      - 6
      - ``integrating``
@@ -469,9 +469,10 @@ on write.
        0x53504C03 in the final revision with the stream mask (release 1.4),
        0x53504C04 with the flagged-stream bits (release 1.5)
 
-The ``flagged`` bits number the streams as section 6.3 does. They are set
-only in RUN and DRAIN, so a decision that reaches the control after ABORT and
-an immediate START marks nothing in the new run. Reset and START clear them,
+The ``flagged`` bits number the streams as section 6.3 does. They and the
+overflow bits are set only in RUN and DRAIN, so a decision or a saturation
+report that reaches the control after ABORT and an immediate START marks
+nothing in the new run. ABORT keeps the spectra count, as STOP does. Reset and START clear them,
 and STOP, the end of a drain, ABORT and a refused write leave them as they
 are. ``STATUS`` bits [15:12] read 0. The rule is given in the Zeolite-SPOL
 Specification, section 9.5.

@@ -268,7 +268,10 @@ delivers its items in the order n = 0 to 511. Any saturation in a butterfly,
 a trivial rotation or a twiddle sets the sticky status bit ``overflow_x`` or
 ``overflow_y`` of that FFT. The FFT collects the saturations of a frame and
 reports them with the frame's last output item, so the bit is set up to about
-540 cycles after the saturation. With the reset value ``SHIFT`` = 0x1FF all nine stages
+540 cycles after the saturation. The control takes these reports only in RUN
+and DRAIN. An item that was in the FFT when ABORT halted the block can bring
+its report out 20 to 30 cycles later, after an immediate START, and it must
+not mark the new run. With the reset value ``SHIFT`` = 0x1FF all nine stages
 halve, and the output is the DFT divided by 512. A twiddle can still raise
 one part of a full-scale value by up to a factor of 1.41, and such an item
 saturates and sets the overflow bit.
@@ -462,7 +465,7 @@ times.
 
 ABORT returns to STOPPED at once from any state, without a drain. A drain in
 progress is cut off, and the words it has delivered are a leading part of the
-normal drain order. Because a stop that waits for its drain needs input
+normal drain order. The spectra count keeps its value until the next START. Because a stop that waits for its drain needs input
 samples, ABORT is the way to stop a block whose input has halted or has not
 synchronized.
 
@@ -587,7 +590,10 @@ The reset acts in each domain as follows.
        cleared, and ``result_valid`` is 0. ``LENGTH`` and ``SHIFT`` take their
        reset values, and the sticky status bits and the spectra count are
        cleared. Memory contents (window, calibration,
-       history, delay lines, reorder and planes) are not changed.
+       history, delay lines, reorder and planes) are not changed. The
+       address, data and byte-mask registers of the window and calibration
+       memories have no reset, so a reset during a write drops only the
+       enables, and the word keeps its old value or takes its new one.
    * - ``aclk``
      - The AXI4-Lite subordinate returns to idle with no transaction in
        flight, and the request and response toggles are cleared.

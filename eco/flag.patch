@@ -40,28 +40,26 @@ diff -ruN a/rtl/spol_ctrl.sv b/rtl/spol_ctrl.sv
    output logic [7:0]              rfi_threshold,
  
    output logic                    config_mode,
-@@ -118,6 +120,8 @@
+@@ -118,6 +120,7 @@
    logic                   halt_now;
    logic                   start_now;
    logic [31:0]            status_word;
-+  logic                   acquired;
 +  logic [STREAMS-1:0]     stream_flagged;
    logic [31:0]            read_word;
    logic                   request_error;
    logic                   integration_end;
-@@ -160,8 +164,9 @@
-   assign start_now = command_start & stopped;
+@@ -163,8 +166,8 @@
+   assign acquired  = (state == RUN) | (state == DRAIN);
  
    // Outcome of the request
 -  assign status_word = {1'b0, spectra_count, 9'h000, integrating, overflow_y_flag, overflow_x_flag,
--                        sync_error_flag, (state == RUN) | (state == DRAIN), (state == DRAIN),
-+  assign acquired    = (state == RUN) | (state == DRAIN);
+-                        sync_error_flag, acquired, (state == DRAIN),
 +  assign status_word = {1'b0, spectra_count, 4'h0, stream_flagged, 1'b0, integrating, overflow_y_flag,
 +                        overflow_x_flag, sync_error_flag, acquired, (state == DRAIN),
                          (state == ACQUIRE) | (state == RUN)};
  
    always_comb begin
-@@ -402,6 +407,19 @@
+@@ -416,6 +419,19 @@
      end
    end
  

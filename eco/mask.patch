@@ -44,7 +44,7 @@ diff -ruN a/rtl/spol_ctrl.sv b/rtl/spol_ctrl.sv
    logic [7:0]             merged_rfi_threshold;
    logic                   threshold_in_range;
    logic                   command;
-@@ -143,6 +145,7 @@
+@@ -145,6 +147,7 @@
    assign length_in_range     = (merged_length != '0) & (merged_length <= LENGTH_LIMIT);
  
    assign merged_rfi_enable    = request_strobe[0] ? request_wdata[0] : rfi_enable;
@@ -52,7 +52,7 @@ diff -ruN a/rtl/spol_ctrl.sv b/rtl/spol_ctrl.sv
    assign merged_rfi_threshold = request_strobe[0] ? request_wdata[7:0] : rfi_threshold;
    assign threshold_in_range   = (merged_rfi_threshold >= RFI_THRESHOLD_MIN);
  
-@@ -181,7 +184,7 @@
+@@ -184,7 +187,7 @@
        read_word     = ID_VALUE;
        request_error = request_write;
      end else if (select_rfi_control) begin
@@ -61,7 +61,7 @@ diff -ruN a/rtl/spol_ctrl.sv b/rtl/spol_ctrl.sv
        request_error = request_write & ~stopped;
      end else if (select_rfi_threshold) begin
        read_word     = 32'(rfi_threshold);
-@@ -270,6 +273,7 @@
+@@ -279,6 +282,7 @@
        length        <= LENGTH_BITS'(1);
        shift         <= SHIFT_RESET;
        rfi_enable    <= 1'b0;
@@ -69,7 +69,7 @@ diff -ruN a/rtl/spol_ctrl.sv b/rtl/spol_ctrl.sv
        rfi_threshold <= RFI_THRESHOLD_RESET;
      end else if (pending && request_write && stopped) begin
        if (select_length && length_in_range) begin
-@@ -280,6 +284,7 @@
+@@ -289,6 +293,7 @@
        end
        if (select_rfi_control) begin
          rfi_enable <= merged_rfi_enable;

@@ -132,7 +132,7 @@ diff -ruN a/rtl/spol_ctrl.sv b/rtl/spol_ctrl.sv
    logic                   command;
    logic                   command_abort;
    logic                   command_stop;
-@@ -117,6 +131,10 @@
+@@ -119,6 +133,10 @@
    assign select_shift   = (request_address == SHIFT_WORD);
    assign select_id      = (request_address == ID_WORD);
  
@@ -143,7 +143,7 @@ diff -ruN a/rtl/spol_ctrl.sv b/rtl/spol_ctrl.sv
    // Byte lanes with strobe 0 keep the register value
    assign merged_length[7:0]  = request_strobe[0] ? request_wdata[7:0] : length[7:0];
    assign merged_length[14:8] = request_strobe[1] ? request_wdata[14:8] : length[14:8];
-@@ -124,6 +142,10 @@
+@@ -126,6 +144,10 @@
    assign merged_shift[8]     = request_strobe[1] ? request_wdata[8] : shift[8];
    assign length_in_range     = (merged_length != '0) & (merged_length <= LENGTH_LIMIT);
  
@@ -154,7 +154,7 @@ diff -ruN a/rtl/spol_ctrl.sv b/rtl/spol_ctrl.sv
    // Commands: abort over stop over start
    assign command       = pending & request_write & select_control & request_strobe[0];
    assign command_abort = command & request_wdata[2];
-@@ -158,6 +180,15 @@
+@@ -161,6 +183,15 @@
      end else if (select_id) begin
        read_word     = ID_VALUE;
        request_error = request_write;
@@ -170,7 +170,7 @@ diff -ruN a/rtl/spol_ctrl.sv b/rtl/spol_ctrl.sv
      end else begin
        request_error = 1'b1;
      end
-@@ -236,8 +267,10 @@
+@@ -245,8 +276,10 @@
    // Configuration registers
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -183,7 +183,7 @@ diff -ruN a/rtl/spol_ctrl.sv b/rtl/spol_ctrl.sv
      end else if (pending && request_write && stopped) begin
        if (select_length && length_in_range) begin
          length <= merged_length;
-@@ -245,6 +278,21 @@
+@@ -254,6 +287,21 @@
        if (select_shift) begin
          shift <= merged_shift;
        end

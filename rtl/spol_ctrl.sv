@@ -105,6 +105,8 @@ module spol_ctrl
   logic [31:0]            read_word;
   logic                   request_error;
   logic                   integration_end;
+  logic                   acquired;
+  logic                   memory_load;
 
   assign pending = (engine == ENGINE_IDLE) & (request_toggle != request_seen);
   assign stopped = (state == STOPPED);
@@ -133,10 +135,11 @@ module spol_ctrl
   assign stop_now  = command_stop & ((state == ACQUIRE) | ((state == RUN) & ~integrating));
   assign halt_now  = (command_abort & ~stopped) | stop_now;
   assign start_now = command_start & stopped;
+  assign acquired  = (state == RUN) | (state == DRAIN);
 
   // Outcome of the request
   assign status_word = {1'b0, spectra_count, 9'h000, integrating, overflow_y_flag, overflow_x_flag,
-                        sync_error_flag, (state == RUN) | (state == DRAIN), (state == DRAIN),
+                        sync_error_flag, acquired, (state == DRAIN),
                         (state == ACQUIRE) | (state == RUN)};
 
   always_comb begin
@@ -175,10 +178,6 @@ module spol_ctrl
       calibration_access_valid <= 1'b0;
       access_window            <= 1'b0;
       access_write             <= 1'b0;
-      access_word              <= '0;
-      access_high              <= 1'b0;
-      access_wdata             <= '0;
-      access_strobe            <= '0;
     end else begin
       window_access_valid      <= 1'b0;
       calibration_access_valid <= 1'b0;
@@ -191,10 +190,6 @@ module spol_ctrl
               calibration_access_valid <= ~select_window;
               access_window            <= select_window;
               access_write             <= request_write;
-              access_word              <= request_address[11:3];
-              access_high              <= request_address[2];
-              access_wdata             <= request_wdata;
-              access_strobe            <= request_strobe;
               engine                   <= ENGINE_ACCESS;
             end else begin
               response_error  <= request_error;
@@ -230,6 +225,20 @@ module spol_ctrl
           engine <= ENGINE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Memory address, data and mask. A reset that cleared them while a write
+  // is at the macro pins could write another word, so they have no reset and
+  // a reset drops only the access valids and the write enable.
+  assign memory_load = pending & select_memory & stopped;
+
+  always_ff @(posedge clk) begin
+    if (memory_load) begin
+      access_word   <= request_address[11:3];
+      access_high   <= request_address[2];
+      access_wdata  <= request_wdata;
+      access_strobe <= request_strobe;
     end
   end
 
@@ -269,7 +278,6 @@ module spol_ctrl
         state           <= STOPPED;
         integrating     <= 1'b0;
         stop_pending    <= 1'b0;
-        spectra_count   <= '0;
         plane_touch     <= 1'b0;
         plane_first     <= 1'b0;
         plane_drain     <= 1'b0;
@@ -332,7 +340,9 @@ module spol_ctrl
     end
   end
 
-  // Sticky status bits
+  // Sticky status bits. An item in the FFT at ABORT can carry a saturation
+  // report out after an immediate START, in ACQUIRE, so the overflow bits
+  // are set only once the run has acquired.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_error_flag <= 1'b0;
@@ -342,10 +352,14 @@ module spol_ctrl
       sync_error_flag <= 1'b0;
       overflow_x_flag <= 1'b0;
       overflow_y_flag <= 1'b0;
-    end else if (!stopped) begin
-      sync_error_flag <= sync_error_flag | sync_error;
-      overflow_x_flag <= overflow_x_flag | overflow_x;
-      overflow_y_flag <= overflow_y_flag | overflow_y;
+    end else begin
+      if (!stopped) begin
+        sync_error_flag <= sync_error_flag | sync_error;
+      end
+      if (acquired) begin
+        overflow_x_flag <= overflow_x_flag | overflow_x;
+        overflow_y_flag <= overflow_y_flag | overflow_y;
+      end
     end
   end
 
