@@ -27,7 +27,7 @@ export NUM_CORES   := $(THREADS)
 FLOW_SETTINGS_FILE ?=
 export FLOW_SETTINGS_FILE
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.3 ci all synth floorplan floorplan-def pdn place signoff-base clock-tree correlation cts route eco final views signoff bench early trial \
+.PHONY: ci all synth floorplan floorplan-def pdn place signoff-base clock-tree correlation cts route eco final views signoff bench early trial \
         check-tools model-test check-floorplan check-floorplan-bad picture readme-picture power-sources layout-checks clean FORCE
 
 all: final views
@@ -231,14 +231,16 @@ include eco/recover.mk
 include eco/spol_150.mk
 include eco/mask.mk
 include eco/tb_mask.mk
-include eco/mask_eco.mk
 include eco/stream_power.mk
-include eco/mask_checks.mk
 include eco/flag.mk
 include eco/tb_flag.mk
-include eco/flag_checks.mk
-include eco/flag_eco.mk
-include eco/flag_grade.mk
+include eco/relayout.mk
+include eco/macro_reset.mk
+
+# The ECOs of releases 1.4 and 1.5 (eco/mask_eco.mk, eco/mask_checks.mk,
+# eco/flag_eco.mk, eco/flag_checks.mk and eco/flag_grade.mk) worked on
+# layouts of the RTL before release 1.6 and are not part of this build.
+# They run at commit d23b55f.
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -370,17 +372,17 @@ power-sources: $(FINAL_DB)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.5 from one checkout: release 1.2 of the base, and the final
-# revision and its 150 MHz grade with the status bits, each a metal-only
-# ECO of its release 1.4 layout. The layouts, views and benches are built
-# first in one make, the three sign-off commands then run SIGNOFF_JOBS at a
-# time at SIGNOFF_THREADS each, and the project's scripts follow for each.
-# Every part runs even when another failed. On the 47 GB machine the
-# kernel killed one of three commands side by side, and later one of two,
-# so they run one at a time unless SIGNOFF_JOBS says otherwise.
-SIGNOFF_LAYOUTS := recover-final recover-views power-sources metal-eco rfi-metal-eco flag-eco-rfi flag-views-rfi \
-                   flag-eco-grade flag-views-grade flag-bench-files
-SIGNOFF_PARTS   := recover flag-rfi flag-grade
+# Release 1.6 from one checkout: the base, the final revision and its
+# 150 MHz grade, each laid out from its RTL in the base's floorplan DEF.
+# The layouts, views and benches are built first in one make, the three
+# sign-off commands then run SIGNOFF_JOBS at a time at SIGNOFF_THREADS
+# each, and the project's scripts follow for each. Every part runs even
+# when another failed. On the 47 GB machine the kernel killed one of three
+# commands side by side, and later one of two, so they run one at a time
+# unless SIGNOFF_JOBS says otherwise.
+SIGNOFF_LAYOUTS := recover-final recover-views recover-power-sources rfi-relayout-final rfi-relayout-views \
+                   grade-relayout-final grade-relayout-views flag-bench-files
+SIGNOFF_PARTS   := recover rfi-relayout grade-relayout
 SIGNOFF_JOBS    ?= 1
 SIGNOFF_THREADS ?= 8
 
@@ -398,44 +400,10 @@ define signoff_release
 endef
 
 signoff:
-	$(call signoff_release,$(SIGNOFF_LAYOUTS),$(SIGNOFF_PARTS),the base and both status layouts signed off)
+	$(call signoff_release,$(SIGNOFF_LAYOUTS),$(SIGNOFF_PARTS),all three layouts signed off)
 
-# Release 1.4: the base's release 1.2 and both stream mask layouts
-SIGNOFF_LAYOUTS_1.4 := recover-final recover-views power-sources metal-eco rfi-metal-eco mask-eco-rfi mask-views-rfi \
-                       mask-eco-grade mask-views-grade mask-bench-files
-SIGNOFF_PARTS_1.4   := recover mask-rfi mask-grade
-
-signoff-1.4:
-	$(call signoff_release,$(SIGNOFF_LAYOUTS_1.4),$(SIGNOFF_PARTS_1.4),the base and both mask layouts signed off)
-
-# Release 1.3: release 1.2 of both revisions, each laid out again with the
-# settings of flow/recover.tcl and signed off against its release 1.1
-# layout, which is built first, and the 150 MHz grade, signed off against
-# the final revision's release 1.2 layout
-signoff-1.3:
-	@status=0; \
-	$(MAKE) --no-print-directory recover-signoff || status=1; \
-	$(MAKE) --no-print-directory rfi-recover-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
-	if [ $$status -eq 0 ]; then echo "both revisions and the 150 MHz grade signed off"; else echo "sign-off failed, see above"; fi; \
-	exit $$status
-
-# Release 1.1 of both revisions: each release 1.0 layout is rebuilt, rewired
-# by the metal ECO and signed off
-signoff-1.1:
-	@status=0; \
-	$(MAKE) --no-print-directory metal-eco-signoff || status=1; \
-	$(MAKE) --no-print-directory rfi-metal-eco-signoff || status=1; \
-	if [ $$status -eq 0 ]; then echo "both revisions signed off"; else echo "sign-off failed, see above"; fi; \
-	exit $$status
-
-# Release 1.0 of both revisions, as built and signed off before the ECO
-signoff-1.0:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory rfi-signoff || status=1; \
-	exit $$status
-
+# Release 1.0 of the base, laid out with the flow's first settings, as CI
+# builds it
 signoff-base: final power-sources views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF_SCRIPTS)

@@ -80,9 +80,15 @@ recover_hold_cells = $(MAKE) --no-print-directory hold-cells FLOW_SETTINGS_FILE=
 
 .PHONY: recover-signoff rfi-recover-signoff
 
-recover-signoff: recover-final recover-views power-sources metal-eco
+recover-signoff: recover-final recover-views recover-power-sources
 	signoff run signoff/$(DESIGN)_recover.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(RECOVER_SCRIPTS)
+
+# Feed points of the drop check from the layout's own DEF
+.PHONY: recover-power-sources
+
+recover-power-sources: recover-final
+	python3 scripts/power_sources.py $(RECOVER_BASE)/final/$(DESIGN).def signoff/$(DESIGN)_power.toml
 
 # The same steps without their prerequisites, for a make that has built
 # every layout first and runs the commands side by side
@@ -96,16 +102,17 @@ signoff-scripts-recover:
 
 define RECOVER_SCRIPTS
 	$(call METAL_ECO_CHECKS,$(RECOVER_BASE),$(RECOVER_BASE),$(DESIGN)_recover) \
-	  check-reset check-reset-netlist check-scan check-clock-slew check-clock-slew-bad
+	  check-reset check-reset-netlist check-scan check-scan-bad check-clock-slew check-clock-slew-bad
+	@$(call relayout_macro_reset,$(RECOVER_BASE))
 	python3 scripts/correlate_slack.py --flow $(RECOVER_BASE)/final --signoff build/signoff/$(DESIGN)_recover/timing/func \
 	  --limit 0.030 | tee $(RECOVER_BASE)/final/correlation.txt
 	$(call recover_floorplan,$(RECOVER_BASE))
 	$(call shift_timing,$(RECOVER_BASE),build/signoff/$(DESIGN)_recover/parasitics,$(RECOVER_BASE)/final)
 	@$(call shift_timing_bad,$(RECOVER_BASE),build/signoff/$(DESIGN)_recover/parasitics,$(RECOVER_BASE)/final)
-	@$(call recover_frozen,$(RECOVER_BASE),$(METAL_ECO_BASE))
-	@$(call recover_frozen_bad,$(RECOVER_BASE),$(METAL_ECO_BASE))
+	@$(call relayout_frozen,$(RECOVER_BASE))
+	@$(call relayout_frozen_bad,$(RECOVER_BASE))
 	$(call recover_hold_cells,$(RECOVER_BASE),$(DESIGN)_recover)
-	@$(call recover_noise,$(RECOVER_BASE),$(METAL_ECO_BASE))
+	@$(call relayout_noise,$(RECOVER_BASE))
 endef
 
 rfi-recover-signoff: rfi-recover-final rfi-recover-views rfi-bench-files rfi-metal-eco

@@ -34,10 +34,10 @@ $(FLAG_RESET_BENCH): tb/spol_reset_check_tb.sv eco/reset_check.patch $(MASK_RESE
 # Lock, design, testbench, coverage and mutants, at 130 MHz and at the
 # grade's 150 MHz
 flag-bench: flag-bench-files
-	signoff run signoff/spol_rfi_flag.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLAG_BUILD)/bench
+	signoff run signoff/spol_rfi_relayout.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLAG_BUILD)/bench
 
 flag-grade-bench: flag-bench-files
-	signoff run signoff/spol_150_flag.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLAG_GRADE_BUILD)/bench
+	signoff run signoff/spol_150_relayout.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLAG_GRADE_BUILD)/bench
 
 # The patched reset check must fail on the release 1.4 RTL, which answers
 # the ID of the stream mask

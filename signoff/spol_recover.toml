@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# spol_recover.toml    Sign-off of release 1.2 of the base revision
+# spol_recover.toml    Sign-off of the base revision
 # ---------------------------------------------------------------------------
 
 include = ["signoff/spol.limits.toml", "signoff/spol_power.toml"]
@@ -34,11 +34,12 @@ sdc  = ["constraints/spol_shift_capture.sdc"]
 # Frozen layout
 # ---------------------------------------------------------------------------
 
-# Release 1.2 lays out the base revision again in the floorplan of release 1.1.
-# Ports, pins, their order and the outline must equal those of its release
-# 1.1 layout; macros and grid are compared by the project's own frozen check.
+# The base is laid out from its RTL in its own floorplan DEF, which every
+# layout of both revisions starts from. Ports, pins, their order and the
+# outline must equal that DEF's; macros and grid are compared by the
+# project's own frozen check.
 [frozen]
-start = "build/spol_metal_eco/final/spol.def"
+start = "build/spol/3_pdn/spol_floorplan.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------------------
