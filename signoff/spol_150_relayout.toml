@@ -138,3 +138,14 @@ reason = "state is a 3-bit code with six values, each entered from a named state
 module = "spol_ctrl"
 text   = ["if (state == RUN) begin"]
 reason = "DRAIN ends within a few cycles of the last item of the drain spectrum, with the accumulator stepping on its own, so no later spectrum end meets DRAIN with plane_touch low"
+
+# ---------------------------------------------------------------------------
+# Extra bench
+# ---------------------------------------------------------------------------
+
+# ABORT keeps the spectra count, and a saturation report in flight at ABORT
+# sets no overflow bit after an immediate START
+[[extra_bench]]
+top      = "spol_stop_tb"
+files    = ["tb/spol_stop_tb.sv"]
+plusargs = ["+test=count", "+test=overflow +seed=1", "+test=overflow +seed=2", "+test=overflow +seed=3"]
