@@ -1,11 +1,13 @@
 # ---------------------------------------------------------------------------
-# recover.mk    Release 1.2: re-layout of both revisions
+# recover.mk    Layout of the base with the release 1.2 settings
 # ---------------------------------------------------------------------------
 
-# Release 1.2 lays out both revisions again from the same RTL and synthesis,
-# in the floorplan, pins, macro placement and grid of the base's floorplan
-# DEF, with the layout settings of flow/recover.tcl. Each revision has its
-# own build folder; the 1.0 and 1.1 folders stay as they are.
+# The base is laid out from its RTL in the floorplan, pins, macro placement
+# and grid of its own floorplan DEF, with the layout settings of
+# flow/recover.tcl, which release 1.2 introduced. This is the base's
+# release layout. The final revision's target here lays out its release 1.2
+# RTL, without the mask and status patches; release 1.6 lays out the final
+# revision in eco/relayout.mk.
 
 RECOVER_SETTINGS := $(CURDIR)/flow/recover.tcl
 RECOVER_BASE     := build/$(DESIGN)_recover

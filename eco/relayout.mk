@@ -133,3 +133,16 @@ grade-relayout-signoff: grade-relayout-views flag-bench-files
 rfi-relayout-picture: rfi-relayout-final
 	$(MAKE) --no-print-directory picture BUILD=$(RELAYOUT_RFI) RESULTS_DIR=$(abspath $(RELAYOUT_RFI)) PICTURE_STAGE=final
 	convert $(RELAYOUT_RFI)/final/$(DESIGN).png -resize 640x -colors 64 doc/images/spol_rfi_relayout.png
+
+# ---------------------------------------------------------------------------
+# Port register skew for the integration notes
+# ---------------------------------------------------------------------------
+
+# Mean clock arrival and the arrival at the port registers of each layout,
+# at each corner, with the parasitics of its sign-off run
+.PHONY: relayout-port-skew
+
+relayout-port-skew:
+	$(call recover_port_skew,$(RECOVER_BASE),$(DESIGN)_recover)
+	$(call recover_port_skew,$(RELAYOUT_RFI),$(DESIGN)_rfi_relayout)
+	export SDC_FILE=$(abspath $(GRADE_SDC)); $(call recover_port_skew,$(RELAYOUT_GRADE),$(DESIGN)_150_relayout)
