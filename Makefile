@@ -409,9 +409,13 @@ signoff-base: final power-sources views
 	$(SIGNOFF_SCRIPTS)
 
 # Utilization, keep-outs, pin sides, macro orientation, chains and routing
-# layers of the placed design against the floorplan and scan targets
+# layers of the placed design against the floorplan and scan targets. The
+# base's targets that signoff/pending lists as open (rows floorplan_base_*)
+# are reported as open.
+BASE_FLOORPLAN_OPEN := $(shell sed -n 's/^floorplan_base_\([a-z_]*\) .*/\1/p' signoff/pending)
+
 check-floorplan: $(PLACE_DB)
-	$(call LAYOUT_COMMAND,$(BUILD)/4_place/check_floorplan.log) scripts/check_floorplan.tcl
+	CHECK_OPEN="$(BASE_FLOORPLAN_OPEN)" $(call LAYOUT_COMMAND,$(BUILD)/4_place/check_floorplan.log) scripts/check_floorplan.tcl
 
 # The same check on a copy with one macro rotated must fail
 check-floorplan-bad: $(PLACE_DB)

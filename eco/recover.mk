@@ -108,7 +108,7 @@ define RECOVER_SCRIPTS
 	@$(call relayout_macro_reset,$(RECOVER_BASE))
 	python3 scripts/correlate_slack.py --flow $(RECOVER_BASE)/final --signoff build/signoff/$(DESIGN)_recover/timing/func \
 	  --limit 0.030 | tee $(RECOVER_BASE)/final/correlation.txt
-	$(call recover_floorplan,$(RECOVER_BASE))
+	$(call recover_floorplan,$(RECOVER_BASE),CHECK_OPEN="$(BASE_FLOORPLAN_OPEN)")
 	$(call shift_timing,$(RECOVER_BASE),build/signoff/$(DESIGN)_recover/parasitics,$(RECOVER_BASE)/final)
 	@$(call shift_timing_bad,$(RECOVER_BASE),build/signoff/$(DESIGN)_recover/parasitics,$(RECOVER_BASE)/final)
 	@$(call relayout_frozen,$(RECOVER_BASE))

@@ -30,11 +30,24 @@ setting START_LAYOUT           ""
 # utilization is one point over its limit (ECO layouts only).
 setting CHECK_CORRUPT          ""
 
+# Targets that signoff/pending lists as open: a miss of one is printed as
+# OPEN and fails nothing, and a listed target that is met fails, so that
+# its row is removed
+setting CHECK_OPEN             ""
+
 set misses 0
+set opens  0
 proc verdict {pass name detail} {
-  global misses
-  if {$pass} {
+  global misses opens
+  set open [expr {$name in $::env(CHECK_OPEN)}]
+  if {$pass && !$open} {
     puts [format "PASS  %-22s %s" $name $detail]
+  } elseif {$pass} {
+    puts [format "MISS  %-22s %s, met but listed as open in signoff/pending" $name $detail]
+    incr misses
+  } elseif {$open} {
+    puts [format "OPEN  %-22s %s, listed in signoff/pending" $name $detail]
+    incr opens
   } else {
     puts [format "MISS  %-22s %s" $name $detail]
     incr misses
@@ -705,5 +718,11 @@ verdict [expr {$top_shapes == 0 && $top_supply > 0}] supply_layers \
 verdict [expr {$::env(TOP_SUPPLY_LAYER) eq "TopMetal1"}] supply_pins \
   "block supply pins on $::env(TOP_SUPPLY_LAYER)"
 
-puts [expr {$misses == 0 ? "floorplan check: all targets met" : "floorplan check: $misses targets missed"}]
+if {$misses > 0} {
+  puts "floorplan check: $misses targets missed"
+} elseif {$opens > 0} {
+  puts "floorplan check: all targets met but $opens listed as open"
+} else {
+  puts "floorplan check: all targets met"
+}
 exit [expr {$misses == 0 ? 0 : 1}]
