@@ -755,3 +755,69 @@ the plan.
      - The README holds release 1.5 alone; earlier releases are in the
        release history.
      - ``doc/release_history.rst``.
+
+8 Faults of Release 1.5
+=======================
+
+Three faults of the release 1.5 RTL were found in the base revision, the
+final revision and its grade. The first two were seen at the ports, and the
+third follows from the reset paths of the coefficient memories, which no
+zero-delay simulation shows. Release 1.6 mends each in the base RTL and in
+the final revision's patches, and lays out all three designs again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - ABORT at count 5 of an integration of length 6 reads ``STATUS`` =
+       0x00000000, although the spectra count is kept when the block
+       stops (Interface, section 6.2).
+     - Serious
+     - The halt that ABORT shares with the immediate STOP no longer clears
+       the count; START still does.
+     - Extra bench ``spol_stop_tb``, run ``+test=count`` (fails on the
+       release 1.5 RTL); run relayout_01.
+   * - F2
+     - Saturating input, ABORT 0 to 10 items into frame 3 and START 0 to 6
+       ``aclk`` cycles after its response: after four frames of zeros
+       ``STATUS`` reads 0x00000035, with both overflow bits set.
+     - Serious
+     - The overflow bits take the FFT's reports only in RUN and DRAIN, as
+       the flagged bits do. The FFT ignores the items in flight after its
+       restart at acquisition.
+     - Extra bench ``spol_stop_tb``, runs ``+test=overflow`` with seeds 1
+       to 3, all 77 pairs (each fails on the release 1.5 RTL); run
+       relayout_01.
+   * - F3
+     - A reset within the macro's setup time before the edge of a window
+       or calibration write clears ``access_word``, ``access_strobe`` and
+       ``access_wdata`` bit by bit while ``A_MEN`` and ``A_WEN`` are high,
+       so another word can take zeros or part of the data.
+     - Serious
+     - The address, data and strobe registers have no reset; a reset drops
+       only the access valids and the write enable.
+     - ``scripts/macro_reset.py`` on the synthesized and layout netlists of
+       each configuration (fails on the release 1.5 netlist with 46
+       registers); run relayout_01.
+   * - F4
+     - The ECOs of releases 1.1 to 1.5 worked on layouts of the release
+       1.5 RTL, which the mended RTL changes.
+     - Minor
+     - All three designs are laid out again from their RTL in the base's
+       floorplan DEF, which is unchanged byte for byte; the ECO scripts
+       stay in the tree and run at commit d23b55f.
+     - Frozen checks of every configuration against that DEF; run
+       signoff_09.
+   * - F5
+     - The mended base netlist synthesizes 1.7% smaller and fills 51.25%
+       of the rows that were sized at RTL freeze for 52% +- 0.5.
+     - Minor
+     - None: the outline is frozen, and the final revision's 56% limit
+       holds. Listed as open in ``signoff/pending``.
+     - Runs ci_02 and signoff_09 (floorplan check reports it as OPEN).

@@ -17,7 +17,10 @@ the Zeolite-SPOL Integration Notes.
 
 The releases are listed below with the layouts they ship, how those were
 built, and the commit and runs that their figures come from. Every run
-named in this document has its record in ``runs/``.
+named in this document has its record in ``runs/``. The make targets that
+built releases 1.0 to 1.5 (``make signoff-1.0`` to ``make signoff-1.4``, and
+``make signoff`` of release 1.5) run at commit d23b55f. Later commits build
+only the current release, because its RTL differs from theirs.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +57,12 @@ named in this document has its record in ``runs/``.
        the grade's release 1.3 layout
      - 5c738c8
      - mask_signoff_01, mask_signoff_150_01, stream_power_01, release_06
+   * - 1.5
+     - base of release 1.2, final revision and grade with the flagged bits
+     - metal-only ECO of the final revision's release 1.4 layout,
+       placement-frozen ECO of the grade's
+     - 19223b5
+     - flag_eco_01, flag_bench_01, signoff_08, release_07
 
 2 Release 1.0
 =============
@@ -885,3 +894,127 @@ The following items stayed open in release 1.4:
   the model only.
 - The SRAM timing rests on the kit's Liberty views, and ``test_mode`` is
   untimed in the hand-off models, since both modes hold it by case analysis.
+
+7 Release 1.5
+=============
+
+7.1 Changes
+-----------
+
+Release 1.5 added four sticky status bits to the final revision and its
+150 MHz grade, one per stream in ``STATUS`` bits [11:8], set by the
+detector's raw flag while the block has acquired, cleared by START and
+reset, and ``ID`` read 0x53504C04. The base's release 1.2 layout was
+unchanged. The final revision's change was metal only: 38 spare gates, 4
+spare flops and 24 spare buffers of the 152 groups that release 1.4 laid,
+with no cell added, removed, moved or resized and fill unchanged. Each
+changed read data bit was patched inside its cone and proved equal to the
+patched RTL's netlist by the solver. No metal-only change closed at the
+grade's 6.666 ns (four attempts, run flag_eco_01), so the grade's change was
+a placement-frozen ECO by the method of release 1.4, with 392 cells added
+in free sites and every start cell in place.
+
+7.2 Targets
+-----------
+
+The table gives the targets of release 1.5 against release 1.4. Release
+1.5's figures come from commit 19223b5 (run release_07), release 1.4's from
+commit 5c738c8 (runs mask_signoff_01 and mask_signoff_150_01, confirmed by
+signoff_08).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 15 15 15 15
+
+   * - Target
+     - Specification
+     - Final revision 1.4
+     - Final revision 1.5
+     - Grade 1.4
+     - Grade 1.5
+   * - Change
+     -
+     - functional ECO
+     - metal only, spares
+     - functional ECO
+     - placement frozen
+   * - Setup at slow, 5% OCV, extracted
+     - slack >= 0 at 7.692 ns (grade 6.666 ns)
+     - +0.058 ns
+     - +0.055 ns
+     - +0.166 ns
+     - +0.157 ns
+   * - Hold at fast and slow
+     - slack >= 0
+     - +0.052, +0.198 ns
+     - +0.052, +0.198 ns
+     - +0.053, +0.209 ns
+     - +0.053, +0.209 ns
+   * - Cells added, removed, resized, moved
+     - reported
+     - 2,000, 68, 0, 0
+     - 0, 0, 0, 0
+     - 2,065, 69, 0, 0
+     - 392, 81, 0, 0
+   * - Nets rerouted
+     - reported
+     - 1,504
+     - 237
+     - 1,573
+     - 1,051
+   * - Stream power, typical corner
+     - reported
+     - 327.6 mW (check: 322.7)
+     - check: 322.8 mW
+     - 380.3 mW (check: 374.7)
+     - check: 374.8 mW
+   * - Static drop per rail, stream
+     - 3%
+     - 0.087%
+     - 0.087%
+     - 0.131%
+     - 0.131%
+   * - Utilization, start + added - removed
+     - at most 56%
+     - 54.48%
+     - 54.48%
+     - 54.51%
+     - 54.61%
+   * - Clock edges, every pin, corner and mode
+     - 0.20 ns at slow
+     - 0.179 ns worst
+     - 0.179 ns worst
+     - 0.185 ns worst
+     - 0.186 ns worst
+   * - ``clk`` chains, ``aclk`` chain
+     - within one flop
+     - 14 of 792 and 1 of 793, 98
+     - 10 of 792 and 5 of 793, 98
+     - 14 of 792 and 1 of 793, 98
+     - 10 of 792 and 5 of 793, 98
+   * - Sign-off command
+     - SIGNOFF PASS
+     - 30 checks
+     - 30 checks; release bars, 31
+     - 30 checks
+     - 30 checks; release bars, 31
+
+7.3 Open Items
+--------------
+
+- The grade's release 1.5 was not metal-only. Four metal-only attempts
+  missed by 0.39 to 2.7 ns on the late status select, the start term and
+  the detector's flag (run flag_eco_01).
+- The final revision used the spares round the register block: a whole
+  spare group was then up to 671 um from a row site there.
+- Two mask registers of each layout preceded a chain member 1.0 to 1.7 mm
+  away (run mask_eco_01).
+- The base's release 1.2 layout missed the power target of release 1.2, at
+  3.0% by the power check's figures (run recover_01).
+- The stream power's macro correction was not computed again for release
+  1.5, whose check figures are within 0.13 mW of release 1.4's.
+- Mutants 10, 14, 99, 103 and 104 survived; none can change an output
+  (runs flag_bench_01, mutants_01).
+- Not run: the kit's extra DRC rules and density rules, glitch power,
+  crossings in the scan mode, capture at the functional clock rates, a
+  detector-side trial of the grade, and ``.ci/run`` locally.
