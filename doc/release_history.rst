@@ -63,6 +63,11 @@ only the current release, because its RTL differs from theirs.
        placement-frozen ECO of the grade's
      - 19223b5
      - flag_eco_01, flag_bench_01, signoff_08, release_07
+   * - 1.6
+     - base, final revision and grade, each with the mended control
+     - all three laid out again from the RTL in the base's floorplan DEF
+     - f00a91c
+     - relayout_01, ci_02, signoff_09
 
 2 Release 1.0
 =============
@@ -1018,3 +1023,18 @@ signoff_08).
 - Not run: the kit's extra DRC rules and density rules, glitch power,
   crossings in the scan mode, capture at the functional clock rates, a
   detector-side trial of the grade, and ``.ci/run`` locally.
+
+8 Release 1.6
+=============
+
+Release 1.6 mends three faults of the control: ABORT cleared the spectra
+count, a saturation report in flight at ABORT set the overflow bits of a
+run started at once after it, and the coefficient memories' address, data
+and mask registers had an asynchronous clear that a reset during a write
+could catch at the macro pins. The mended RTL changes all three laid-out
+designs, so each was laid out again from its RTL in the base's floorplan
+DEF, which is byte for byte that of every earlier release. The register
+map is that of release 1.5. The ECOs of releases 1.1, 1.4 and 1.5 are no
+longer part of the build, and the release 1.6 layouts carry no spare
+cells. Its targets and open items are in the README (runs relayout_01,
+ci_02 and signoff_09).

@@ -87,3 +87,6 @@ release_05,2026-12-25,a69bf96,signoff,0.173,0.000,0.053,0,0,1737373,114899,"Rele
 flag_eco_01,2026-12-25,2bddc7f,eco,0.055,0.000,0.052,0,0,,,"Status bits: final revision metal-only from spares (0 cells added, removed, resized, moved; 66 spares taken); grade placement-frozen (392 added, 81 swept, +0.157 ns) after four metal attempts missed"
 signoff_08,2026-12-25,022740b,signoff,0.058,0.000,0.052,0,0,,,"make signoff of release 1.4 as one run in a clean checkout: three SIGNOFF PASS, 30 checks each, every own script passes; 2 h 21 min"
 release_07,2026-12-26,19223b5,signoff,0.055,0.000,0.052,0,0,,,"make signoff of release 1.5 as one run in a clean checkout: spol_recover, spol_rfi_flag and spol_150_flag SIGNOFF PASS, every own script passes; release bars on both status configurations: 31 passed, lock applied, record 19 of 19"
+relayout_01,2026-12-26,0eb958e,final,0.108,0.000,0.040,0,0,,,"Three control faults mended; extra bench fails on the 1.5 RTL and passes on the mended RTL; macro reset check fails on the 1.5 netlist (46 registers); floorplan DEF byte-equal to d23b55f's; first layouts (flow): base +0.108/+0.040, final revision +0.140/+0.047, grade +0.090/+0.043 ns; grade trial sign-off of layout checks +0.083/+0.043 ns"
+ci_02,2026-12-26,ebbca68,ci,,,,,,,,"CI 11 of 12: base floorplan check missed utilization (51.25% against 52.0 +- 0.5); after the pending row, 12 of 12 at f00a91c in 15 min"
+signoff_09,2026-12-26,f00a91c,signoff,0.083,0.000,0.039,0,0,1649549,109444,"make signoff of release 1.6 as one run in a clean checkout, 2 h 06 min: spol_recover +0.239/+0.039, spol_rfi_relayout +0.226/+0.046, spol_150_relayout +0.083/+0.043 ns, each SIGNOFF PASS with 30 checks and every own script passing; area and instances of the base"

@@ -67,6 +67,23 @@ spol_150_mask,setup_slack_ns,0.166153
 spol_150_mask,synth_cells,96191
 spol_150_mask,timed_endpoints,65091
 spol_150_mask,wire_length_um,6.50376e+06
+spol_150_relayout,bench_bins_per_sideband,256
+spol_150_relayout,bench_cycles_per_spectrum,512
+spol_150_relayout,bench_stream_end_ns,470340
+spol_150_relayout,bench_stream_start_ns,301063
+spol_150_relayout,cell_area_um2,1.73622e+06
+spol_150_relayout,core_area_um2,6.43185e+06
+spol_150_relayout,die_area_um2,6.55316e+06
+spol_150_relayout,excepted_endpoints,1978
+spol_150_relayout,exceptions,7
+spol_150_relayout,hold_slack_ns,0.042791
+spol_150_relayout,max_delays_ns,33.9996
+spol_150_relayout,period_ns,6.666
+spol_150_relayout,power_mw,371.465
+spol_150_relayout,setup_slack_ns,0.082514
+spol_150_relayout,synth_cells,95614
+spol_150_relayout,timed_endpoints,65027
+spol_150_relayout,wire_length_um,6.30519e+06
 spol_metal_eco,bench_bins_per_sideband,256
 spol_metal_eco,bench_cycles_per_spectrum,512
 spol_metal_eco,bench_stream_end_ns,542424
@@ -88,19 +105,19 @@ spol_recover,bench_bins_per_sideband,256
 spol_recover,bench_cycles_per_spectrum,512
 spol_recover,bench_stream_end_ns,542424
 spol_recover,bench_stream_start_ns,347094
-spol_recover,cell_area_um2,1.66905e+06
+spol_recover,cell_area_um2,1.64955e+06
 spol_recover,core_area_um2,6.43185e+06
 spol_recover,die_area_um2,6.55316e+06
-spol_recover,excepted_endpoints,1932
+spol_recover,excepted_endpoints,1840
 spol_recover,exceptions,7
-spol_recover,hold_slack_ns,0.042034
+spol_recover,hold_slack_ns,0.038559
 spol_recover,max_delays_ns,34.6152
 spol_recover,period_ns,7.692
-spol_recover,power_mw,91.5644
-spol_recover,setup_slack_ns,0.199297
-spol_recover,synth_cells,93417
-spol_recover,timed_endpoints,62499
-spol_recover,wire_length_um,6.35073e+06
+spol_recover,power_mw,90.7258
+spol_recover,setup_slack_ns,0.239038
+spol_recover,synth_cells,91956
+spol_recover,timed_endpoints,62407
+spol_recover,wire_length_um,6.31793e+06
 spol_rfi,bench_bins_per_sideband,256
 spol_rfi,bench_cycles_per_spectrum,512
 spol_rfi,bench_stream_end_ns,542732
@@ -186,3 +203,20 @@ spol_rfi_recover,setup_slack_ns,0.182228
 spol_rfi_recover,synth_cells,96017
 spol_rfi_recover,timed_endpoints,65063
 spol_rfi_recover,wire_length_um,6.41136e+06
+spol_rfi_relayout,bench_bins_per_sideband,256
+spol_rfi_relayout,bench_cycles_per_spectrum,512
+spol_rfi_relayout,bench_stream_end_ns,542732
+spol_rfi_relayout,bench_stream_start_ns,347402
+spol_rfi_relayout,cell_area_um2,1.71753e+06
+spol_rfi_relayout,core_area_um2,6.43185e+06
+spol_rfi_relayout,die_area_um2,6.55316e+06
+spol_rfi_relayout,excepted_endpoints,1978
+spol_rfi_relayout,exceptions,7
+spol_rfi_relayout,hold_slack_ns,0.045593
+spol_rfi_relayout,max_delays_ns,34.6152
+spol_rfi_relayout,period_ns,7.692
+spol_rfi_relayout,power_mw,320.804
+spol_rfi_relayout,setup_slack_ns,0.225804
+spol_rfi_relayout,synth_cells,95614
+spol_rfi_relayout,timed_endpoints,65027
+spol_rfi_relayout,wire_length_um,6.29714e+06
