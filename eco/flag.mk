@@ -2,8 +2,9 @@
 # flag.mk    Release 1.5: flagged-stream status bits of the final revision
 # ---------------------------------------------------------------------------
 
-# The status bits are a patch on the copy that carries the mask patch, so
-# that the release 1.4 RTL and every layout built from it stay unchanged.
+# The status bits are a patch on the copy that carries the mask patch. The
+# result is the final revision's RTL, which its layout and the grade's
+# take (eco/relayout.mk).
 FLAG_BUILD   := build/spol_rfi_flag
 FLAG_RTL     := $(FLAG_BUILD)/rtl
 FLAG_LIST    := $(FLAG_BUILD)/files.txt
@@ -31,8 +32,8 @@ flag-lint: $(FLAG_LIST) $(RFI_LINT_CELLS)
 # Synthesis
 # ---------------------------------------------------------------------------
 
-# The final revision's script, constraints and settings. This netlist is
-# the reference of both ECO layouts' equivalence check.
+# The final revision's script, constraints and settings, for a trial count
+# apart from the layouts, which synthesize in their own folders
 FLAG_NETLIST := $(FLAG_BUILD)/1_synth/spol.v
 
 .PHONY: flag-synth
