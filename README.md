@@ -8,149 +8,146 @@ forms I, Q, U and V, and integrates them in eight 32-bit planes that software
 controls over AXI4-Lite. The block `spol` is one flat level in IHP SG13G2 at
 130 MHz, with 22 SRAM macros. It comes in two revisions, the base and the final
 revision with RFI blanking, in one frozen outline, pin order, macro placement
-and supply grid. The final revision also comes in a 150 MHz grade. It carries
-a per-stream detector mask from release 1.4 and per-stream flagged bits from
-release 1.5.
+and supply grid. The final revision, which carries a per-stream detector mask
+and per-stream flagged bits, also comes in a 150 MHz grade.
 
-<img src="doc/images/spol_rfi_flag_eco.png" width="480" alt="Routed final revision with the status ECO's nets">
+<img src="doc/images/spol_rfi_relayout.png" width="480" alt="Routed final revision, release 1.6">
 
-The picture shows the final revision's release 1.5 layout with the status
-ECO's nets highlighted (run flag_eco_01, `make flag-picture`): the SRAM
-macros in rows, the detector at the south-west, the register block in the
-west gap between SRAM rows, and the flag signals crossing the macro field in
-the channel near x = 755 um. The base revision's layout is in
-`doc/images/spol_routed.png`.
+The picture shows the final revision's release 1.6 layout (`make
+rfi-relayout-picture`): the SRAM macros in rows, the sample input and result
+output in the south band, and the register block in the west gap between
+SRAM rows. The base revision's layout is in `doc/images/spol_routed.png`.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 adds four sticky status bits to the final revision and its
-150 MHz grade, one per stream in `STATUS[11:8]`, set by the detector's raw
-flag while the block has acquired, cleared by START and reset, and `ID`
-reads 0x53504C04 (specification section 9.5, interface 6.2 and 9). The base
-revision's release 1.2 layout is unchanged. The final revision's change is
-metal only: 38 spare gates, 4 spare flops and 24 spare buffers of the 152
-groups that release 1.4 laid, with no cell added, removed, moved or resized
-and fill unchanged. Each changed read data bit is patched inside its cone,
-at a net with room for two spare gates, proved equal to the patched RTL's
-netlist by the solver. No metal-only change closed at the grade's
-6.666 ns (four attempts, run flag_eco_01), so **the grade's release 1.5 is
-not metal-only**: it is a placement-frozen ECO by the method of release 1.4,
-with 392 cells added in free sites and every start cell in place.
+Release 1.6 mends three faults of the control in both revisions and the
+grade. ABORT keeps the spectra count (`STATUS[30:16]`) until the next
+START. The overflow bits take the FFTs' saturation reports only in RUN
+and DRAIN, so a report in flight at ABORT does not mark a run started at
+once after it. The address, data and byte-mask registers of the window
+and calibration memories have no reset, so a reset during a write drops
+only the enables, and no other word can change. The register map and `ID`
+are those of release 1.5.
 
-The table gives the targets of release 1.5 against release 1.4. Release
-1.5's figures come from commit 19223b5 (run release_07; later commits hold
-records and documents only); release 1.4's from
-commit 5c738c8 (runs mask_signoff_01, mask_signoff_150_01, confirmed by
-signoff_08).
+All three designs are laid out again from their RTL, in the base's
+floorplan DEF, which is unchanged byte for byte, so the outline, pins, pin
+order, macro placement and supply grid are those of every earlier release.
+The base takes the layout settings of release 1.2, the final revision the
+same, and the grade those of release 1.3. The ECO scripts and patches of
+releases 1.1, 1.4 and 1.5 stay in `eco/` and `flow/` outside this build,
+and run at commit d23b55f with the releases they made.
 
-| Target | Specification | Final revision 1.4 | Final revision 1.5 | Grade 1.4 | Grade 1.5 |
-|---|---|---|---|---|---|
-| Change | | functional ECO | metal only, spares | functional ECO | placement frozen |
-| Setup at slow, 5% OCV, extracted | slack >= 0 at 7.692 ns (grade 6.666 ns) | +0.058 ns | +0.055 ns | +0.166 ns | +0.157 ns |
-| Hold at fast and slow | slack >= 0 | +0.052, +0.198 ns | +0.052, +0.198 ns | +0.053, +0.209 ns | +0.053, +0.209 ns |
-| Cells added, removed, resized, moved | reported | 2,000, 68, 0, 0 | 0, 0, 0, 0 | 2,065, 69, 0, 0 | 392, 81, 0, 0 |
-| Nets rerouted | reported | 1,504 | 237 | 1,573 | 1,051 |
-| Stream power, typical corner | reported | 327.6 mW (check: 322.7) | check: 322.8 mW | 380.3 mW (check: 374.7) | check: 374.8 mW |
-| Static drop per rail, stream | 3% | 0.087% | 0.087% | 0.131% | 0.131% |
-| Utilization, start + added - removed | at most 56% | 54.48% | 54.48% | 54.51% | 54.61% |
-| Clock edges, every pin, corner and mode | 0.20 ns at slow | 0.179 ns worst | 0.179 ns worst | 0.185 ns worst | 0.186 ns worst |
-| `clk` chains, `aclk` chain | within one flop | 14 of 792 and 1 of 793, 98 | 10 of 792 and 5 of 793, 98 | 14 of 792 and 1 of 793, 98 | 10 of 792 and 5 of 793, 98 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; release bars, 31 (release_07) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; release bars, 31 (release_07) |
+The table gives the targets against release 1.6's figures, which come from
+commit f00a91c (run signoff_09, `make signoff` in a clean checkout; later commits
+hold records and documents only).
 
-Release 1.4's stream power takes the macros from their access rates
-(`scripts/macro_power.py`), since the check puts the eight accumulator planes
-21 to 23% low (run stream_power_01). That correction was not computed again
-for release 1.5, whose check figures are within 0.13 mW of release 1.4's.
+| Target | Specification | Base | Final revision | Grade |
+|---|---|---|---|---|
+| Setup at slow, 5% OCV, extracted | slack >= 0 at 7.692 ns (grade 6.666 ns) | +0.239 ns | +0.226 ns | +0.083 ns |
+| Hold at fast and slow | slack >= 0 | +0.039, +0.171 ns | +0.046, +0.177 ns | +0.043, +0.185 ns |
+| Synthesized cells, buffers and ties aside | planned 105,000, at most 157,500 | 90,018 | 94,288 | 94,288 |
+| Utilization of the rows, placed netlist | base 52% +- 0.5, every design at most 56% | 51.25% (open) | 53.55% | 53.55% |
+| Power, typical corner | reported | 90.73 mW, workload (check) | 325.6 mW, stream (check: 320.8) | 377.1 mW, stream (check: 371.5) |
+| Static drop per rail | 3% | 0.056% | 0.094% | 0.141% |
+| Clock edges, every pin, corner and mode | 0.20 ns at slow | 0.190 ns worst | 0.178 ns worst | 0.188 ns worst |
+| Hold cells | reported | 705, 5,211 um2 | 492, 3,894 um2 | 1,156, 8,903 um2 |
+| `clk` chains, `aclk` chain | within one flop | 14 of 760 and 1 of 759, 98 | 5 of 793 and 10 of 792, 98 | 5 of 793 and 10 of 792, 98 |
+| Outline, pins, pin order, macros, grid | those of the floorplan DEF | equal | equal | equal |
+| Registers behind the coefficient memories' address, data and mask pins | no asynchronous clear or set | none of 46 | none of 46 | none of 46 |
+| Nets flagged by the router's noise estimate | none | none | none | none |
+| Sign-off command | SIGNOFF PASS | 30 checks; release bars, 31 | 30 checks; release bars, 31 | 30 checks; release bars, 31 |
+
+The base's power is the check's figure over the whole workload, which
+charges the SRAM macros too little (`signoff/pending`, row
+`macro_power_workload`). The final revision and the grade are taken over
+the stream, with the eight accumulator planes from their access rates
+(`scripts/macro_power.py`, `make stream-macro-power`), since the check
+puts them 20.5 to 23.2% low.
 
 ## Status
 
 Closed:
 
-- `make signoff` of release 1.5 passed as one run in a clean checkout with
-  the locked files beside it: SIGNOFF PASS for the base's release 1.2 and
-  both status layouts, 30 checks each with the lock applied, every project
-  script passing and every must-fail copy failing (run release_07). The
-  final revision's frozen check keeps the base layers (0 changes) and
-  reports 0 cells added, removed, resized and moved. The release runs
-  (`--release`) of both status configurations in the same checkout gave
-  SIGNOFF PASS with nothing open, 31 checks each, `0 of 116 locked files
-  are missing or changed` and record 19 of 19.
-- `make signoff-1.4` (then `make signoff`) passed as one run in a clean
-  checkout, with release 1.4's figures (run signoff_08).
-- Bench, coverage (100% of lines and branches) and mutants of the 1.5 RTL at
-  130 and 150 MHz, with nine new cases, and the bench failing on the 1.4 RTL
-  (run flag_bench_01).
+- `make signoff` passed as one run in a clean checkout of commit f00a91c
+  with the locked files beside it, in 2 h 06 min: SIGNOFF PASS for the
+  base, the final revision and the grade, 30 checks each with the lock
+  applied, every project script passing and every must-fail copy failing
+  (run signoff_09). The release runs (`--release`) of the three
+  configurations in the same checkout gave SIGNOFF PASS with nothing open,
+  31 checks each, `0 of 116 locked files are missing or changed` and
+  record 19 of 19.
+- The three faults: the extra bench `tb/spol_stop_tb.sv`, which the
+  configurations run in their coverage and mutant checks, fails on the
+  release 1.5 RTL of both revisions and passes on the mended RTL, and
+  `scripts/macro_reset.py` fails on the release 1.5 netlist (46 registers)
+  and passes on every release 1.6 netlist (run relayout_01).
+- `.ci/run` passed 12 of 12 steps in a clean clone of commit f00a91c with
+  no HOME set, in 15 min (run ci_02).
 
 Open, with reasons:
 
-- The grade's release 1.5 is not metal-only. Four metal-only attempts missed
-  by 0.39 to 2.7 ns on the late status select, the start term and the
-  detector's flag, with the register block's spare groups 150 to 300 um
-  apart at 6.666 ns (run flag_eco_01, target `make flag-metal-grade`).
-- The final revision used the spares round the register block: a whole
-  spare group is now up to 671 um from a row site there, and NAND2 cells
-  and buffers up to 570 um, against release 1.4's 200 um (run flag_eco_01).
-- Two mask registers of each layout precede a chain member 1.0 to 1.7 mm
-  away (run mask_eco_01). They stay until a new layout, since their link
-  buffers are release 1.4 cells that a metal-only change cannot remove.
-- The base's release 1.2 layout misses the power target of release 1.2 (at
-  least 5% below release 1.1), at 3.0% by the power check's figures (run
-  recover_01).
-- Mutants 10, 14, 99, 103 and 104 survive; mutants_01 shows that none can
-  change an output (runs flag_bench_01, mutants_01). The mutant bars are met.
+- The base fills 51.25% of the rows, below the 52% +- 0.5 that sized the
+  core at RTL freeze. The mended base netlist synthesizes 1.7% smaller, and
+  the outline is frozen (`signoff/pending`, row `floorplan_base_utilization`;
+  run ci_02).
+- The base misses the power target of release 1.2 (at least 5% below
+  release 1.1's 94.4 mW by the power check), at 3.9%.
+- The release 1.6 layouts carry no spare cells. Release 1.4's spare groups
+  were laid by its ECO and are gone with the new layouts, so a later
+  metal-only change needs spares laid first.
+- The power check's SRAM figures are too low wherever a macro's enables
+  are high together (`signoff/pending`, rows `macro_power_workload` and
+  `macro_power_planes`), and `scripts/macro_power.py` stands in for them.
+- Mutants 9, 13, 28, 98, 102 and 103 of the base's draw and 10, 14, 99,
+  103 and 104 of the final revision's survive, the same six sites as
+  before. Run mutants_01 proves that five cannot change an output. The
+  mutant bars are met.
 - Not run: the kit's extra DRC rules and density rules, glitch power,
-  crossings in the scan mode, capture at the functional clock rates, a
-  detector-side trial of the grade, and `.ci/run` in this session.
+  crossings in the scan mode, capture at the functional clock rates, and
+  the extra bench on gate-level netlists (the gate-level check runs the
+  design's own bench).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, the proofs of the surviving mutants, and the sign-off command's
-lock, design, bench, coverage and mutant checks on the base and on the final
-revision with the mask and the status bits (`make flag-bench`). It lays out the base once at full
-size (`make final`) and runs on it the early sign-off, the floorplan check
-and its must-fail run, the sign-off command's layout and timing checks, and
-the equivalence of both netlists with the RTL. The steps run side by side at
-fixed thread counts, at most 15 threads in all, and each writes its log to
-`build/ci/`. The last line counts the steps that passed and failed. The
-other layouts, their sign-off, the views and the release runs are left to
-`make signoff`. Stages rebuild only when the content of their inputs
-changes.
+lock, design, bench, coverage and mutant checks on the base and on the
+final revision (`make flag-bench`), with the extra bench of ABORT in the
+coverage and mutant checks. It lays out the base once at full size with
+the flow's first settings (`make final`) and runs on it the early
+sign-off, the floorplan check and its must-fail run, the sign-off
+command's layout and timing checks, and the equivalence of both netlists
+with the RTL. The steps run side by side at fixed thread counts, at most
+15 threads in all, and each writes its log to `build/ci/`. The last line
+counts the steps that passed and failed. The release layouts, their
+sign-off, the views and the release runs are left to `make signoff`.
+Stages rebuild only when the content of their inputs changes.
 
 ```
-make bench            # lock, design, bench, coverage and mutants
-make formal           # proofs of the surviving mutants
-make final            # synthesis through routing, ECO, fill, GDS and extraction
-make layout-checks    # placement, routing, grid, constraints and slack
-make equiv            # synthesized netlist against the RTL
-make views            # GDS, netlist, LEF, Liberty, SPEF and SDC for the chip
-make rfi-final        # the final revision in the base's floorplan DEF
-make metal-eco        # release 1.1: the metal ECO of the base (rfi-metal-eco: final revision)
-make recover-final    # release 1.2: the base laid out again (rfi-recover-final: final revision)
-make signoff          # release 1.5: the base's release 1.2 and both status layouts, with their own scripts
-make signoff-1.4      # release 1.4: the base's release 1.2 and both mask layouts
-make flag-eco-rfi     # the metal-only status ECO of the final revision (flag-eco-grade: placement-frozen, grade)
-make flag-signoff-rfi # one status layout: views, sign-off run and own scripts (flag-signoff-grade)
-make flag-bench       # the 1.5 RTL's lock, design, bench, coverage and mutants (flag-grade-bench: at 6.666 ns)
-make mask-eco-rfi     # the mask ECO of the final revision's 1.2 layout (mask-eco-grade: of the grade's 1.3 layout)
-make mask-signoff-rfi # one mask layout: views, sign-off run and own scripts (mask-signoff-grade)
-make mask-bench       # the mask RTL's lock, design, bench, coverage and mutants (mask-grade-bench: at 6.666 ns)
-make stream-power-base # power and drop of the base's 1.2 layout over the stream window
-make signoff-1.3      # release 1.3: release 1.2 of both revisions and the 150 MHz grade, each signed off
-make signoff-150      # the 150 MHz grade alone: layout, views, sign-off run and own scripts
-make grade-trial      # the released final-revision netlist placed at 6.666 ns (grade-trial-paths lists its paths)
-make grade-final      # the 150 MHz grade's layout (grade-views, grade-port-skew, grade-sram-schedule)
-make signoff-1.1      # release 1.1 of both revisions: ECO, sign-off runs, own scripts and views
-make signoff-1.0      # release 1.0 of both revisions, as before the ECO
-make recover-port-skew # clock arrival at the port registers of both 1.2 layouts
+make bench                 # lock, design, bench, coverage and mutants of the base
+make flag-bench            # the same for the final revision (flag-grade-bench: at 6.666 ns)
+make formal                # proofs of the surviving mutants
+make final                 # the base with the flow's first settings, through GDS and extraction
+make layout-checks         # placement, routing, grid, constraints and slack of that layout
+make equiv                 # synthesized netlist against the RTL
+make recover-final         # the base's release layout (settings of flow/recover.tcl)
+make rfi-relayout-final    # the final revision's release layout
+make grade-relayout-final  # the 150 MHz grade's release layout (settings of flow/spol_150.tcl)
+make signoff               # all three release layouts, their views, sign-off runs and own scripts
+make rfi-relayout-signoff  # one layout's views, sign-off run and own scripts (grade-relayout-signoff)
+make relayout-port-skew    # clock arrival at the port registers of the three layouts
+make check-macro-reset     # the coefficient memories' write pins against asynchronous resets
+make stream-power-base     # power and drop of the base over the stream window
+make rfi-relayout-picture  # the README's picture
 ```
 
 The project needs the installed `signoff` command (version 1.6d) for
 sign-off, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' platform
 files in `$FLOW_HOME`, OpenROAD, Yosys with SymbiYosys, Verilator, KLayout,
-ImageMagick for the pictures, Python 3 with NumPy, the Z3 solver for the ECO's proofs, and the synthesis, layout,
-simulation and equivalence tools that `tools/README.rst` lists with the step
-each one runs.
+ImageMagick for the pictures, Python 3 with NumPy, and the synthesis,
+layout, simulation and equivalence tools that `tools/README.rst` lists with
+the step each one runs. The Z3 solver is needed only for the release 1.5
+ECO at commit d23b55f.
 
 Earlier releases and their figures are in `doc/release_history.rst`, and
 the specification, interface, integration notes and design review in `doc/`.
